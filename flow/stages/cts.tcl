@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 # The trunk is estimated with the resistance of its own layer, not the
-# platform's clock average, which is nearly three times higher.
+# platform's clock average, which is nearly three times higher. The tree
+# builder's dummy loads are left out: their wire took trunk nets down to the
+# signal layers (partition run 07).
 set_wire_rc -clock -layer $min_trunk_layer
 
 clock_tree_synthesis \
@@ -48,7 +50,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter \
-  -balance_levels
+  -balance_levels \
+  -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------
 # Leaf nets cut to the cluster diameter

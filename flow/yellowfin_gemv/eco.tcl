@@ -21,8 +21,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $leaf_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+set_routing_layers -signal $min_routing_layer-$grt_max_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -90,6 +93,8 @@ global_route -end_incremental
 # Route and fill
 # ----------------------------------------------------------------------------
 detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer    $max_routing_layer \
   -output_drc           $build/logs/eco_violations.rpt \
   -verbose              1
 set violations [detailed_route_num_drvs]

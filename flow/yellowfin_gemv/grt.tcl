@@ -18,7 +18,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $leaf_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+set_routing_layers -signal $min_routing_layer-$grt_max_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
 set_dont_use $dont_use_cells
 

@@ -48,15 +48,16 @@ foreach inst $partitions {
 # Buffer SRAMs
 # ----------------------------------------------------------------------------
 # Sorted by name, the SRAMs hold block bits 0 to 639 from west to east. They
-# hang from the core's north edge, centred over the channel between the
-# partition columns, with their pins facing west. The gap west of each SRAM
-# holds its write and read registers and its hold buffers.
+# hang from the core's north edge at its east end, with their pins facing
+# west, so that the band's logic lies in one piece west of them and no net
+# has to cross the row. The gap west of each SRAM holds its write and read
+# registers and its hold buffers.
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 
 set span [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $sram_channel}]
-set x    [expr {$core_x + $sram_centre * $core_width - $span / 2.0}]
+set x    [expr {$core_x + $core_width - $macro_halo - $span}]
 set y    [expr {$core_y + floor(($core_top - $sram_height - $core_y) / $row_height) * $row_height}]
 foreach inst $srams {
   set x_snapped [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]

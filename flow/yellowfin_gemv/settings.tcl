@@ -70,7 +70,6 @@ set asynchronous_ports  {core_rst_n ingress_rst_n}
 # ----------------------------------------------------------------------------
 set macro_halo          2.16
 set sram_channel        10.8
-set sram_centre         0.5
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -98,7 +97,14 @@ set tap_distance        25
 set place_density       0.60
 set min_routing_layer   M2
 set max_routing_layer   M7
-set layer_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# The global router closes the top routing layer over a block that obstructs
+# the layer below it, which left no M7 over the partitions. It is therefore
+# given M8 as well, at no capacity, and detailed routing stops at M7.
+# M7 is the only vertical layer over the partitions, where it carries the
+# south row's block data and the north row's weights, so it is not derated.
+set grt_max_layer       M8
+set layer_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.0 M8 1.0}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
