@@ -52,7 +52,9 @@
       "+test=stalls +seed=1",
       "+test=errors",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=word_collision",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/interface.rst",

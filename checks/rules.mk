@@ -3,7 +3,7 @@
 # Target checks and their fault cases
 # ----------------------------------------------------------------------------
 
-CHECK_NAMES := four_state latency slvt_share floorplan_sizes clock_tree_flat flat_timing
+CHECK_NAMES := four_state latency reset_paths slvt_share floorplan_sizes clock_tree_flat flat_timing
 CHECK_CASES := tests/cases/checks
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES)) $(addprefix check-bad-,$(CHECK_NAMES))
@@ -45,6 +45,15 @@ check-bad-four_state:
 
 check-bad-latency:
 	$(call expect_failure,latency,LATENCY_CASE=$(CHECK_CASES)/latency_extra_stage,^CHECK latency FAIL weight=10)
+
+# The clean case must pass before the fault case counts.
+check-bad-reset_paths:
+	@log=build/checks/good_reset_paths.log; mkdir -p build/checks; \
+	if ! RESET_PATHS_CASE=$(CHECK_CASES)/reset_paths_retimed.sv bash checks/reset_paths.sh >$$log 2>&1; then \
+	  tail -3 $$log; echo "reset_paths failed its clean case"; exit 1; \
+	fi; \
+	grep '^CHECK ' $$log; echo "reset_paths passed its clean case, as expected"
+	$(call expect_failure,reset_paths,RESET_PATHS_CASE=$(CHECK_CASES)/reset_paths_enable_gate.sv,^VIOLATION u_stage2 -> count enable pin E)
 
 check-bad-slvt_share:
 	$(call expect_failure,slvt_share,SLVT_CASE=$(CHECK_CASES)/slvt_swap.tcl,^CHECK slvt_share FAIL gemv_partition=(3[3-9]|[4-9][0-9]))

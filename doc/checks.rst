@@ -11,11 +11,11 @@ Yellowfin-GEMV target checks
 1. Checks
 =========
 
-Six short scripts under ``checks/`` hold the design to the targets that the sign-off
+Seven short scripts under ``checks/`` hold the design to the targets that the sign-off
 command does not measure. Each prints one line, ``CHECK name PASS|FAIL figure bar``,
 with its evidence above it, and exits non-zero on a miss. A missing tool, input file
 or report line, a crash or a time-out is a failure, and the line then names what was
-missing. ``make checks`` runs all six and fails if any fails. Each check also has a
+missing. ``make checks`` runs all seven and fails if any fails. Each check also has a
 target ``check-name``, and its output is kept under ``build/checks/``.
 
 The checks are listed in the following table.
@@ -29,6 +29,10 @@ Check                Reads                                           Bar
                                                                      write 9 cycles, buffer
                                                                      read to next-block
                                                                      register 4 cycles
+``reset_paths``      Flat netlist of the RTL, from Yosys             No path through logic
+                                                                     from a reset
+                                                                     synchronizer to a
+                                                                     register or output
 ``slvt_share``       Final database of each level, else placed       SLVT at most 32% of cells
 ``floorplan_sizes``  Placed partition, top's final else placed       Partition utilization
                                                                      48% within 2 points, top
@@ -78,14 +82,45 @@ which the count does not see. That step's latency equals the leftover path's (be
 leftover, lane registers), which is one of the counted paths, so the longest count is
 also the worst latency. Stalls for a missing block or weight beat are not latency.
 
-2.3 SLVT share
+2.3 Reset paths
+---------------
+
+A reset synchronizer's output falls at any time, so whatever it reaches through
+logic changes asynchronously to the clock when a reset asserts. A register that
+takes it on its data, enable or synchronous reset input can then go metastable, or
+some registers of one unit can see the reset an edge before others (a ready gate,
+for example, that moves the crossing FIFO's push while its binary write pointer is
+stepping). The check therefore holds every flip-flop with an asynchronous set or
+clear to the uses below, and prints every other end that its output reaches.
+
+* The asynchronous set or clear of another such flip-flop, through any logic (the
+  ingress synchronizer is held by the core's).
+* The data input of a flip-flop without asynchronous set or clear, driven directly
+  by the synchronizer output with no logic between. This is the first stage of a
+  retiming or synchronizing register.
+* The data input of the next stage of the same synchronizer, driven directly, whose
+  set or clear is on the same net.
+
+Any other flip-flop input, any input of a clock gate, SRAM or black-box module, and
+any output port is a violation. Yosys reads the RTL with the partitions, flattens it
+and maps it to single-bit gates and flip-flops, like the latency check. Kit cells and
+SRAMs stay black boxes, and ``checks/reset_paths.py`` takes the pins of the kit's
+flip-flops from the ``ff`` groups of its Liberty (``clear`` and ``preset`` for the
+asynchronous pins, ``next_state`` for data). It walks the gates forward from every
+such flip-flop's output and prints one ``VIOLATION`` line for each register, pin
+kind or port reached, with the number of bits and the fewest gates on the way. The
+figure is the number of those lines. A netlist without storage or without a
+flip-flop with asynchronous set or clear fails, since it shows that the read went
+wrong.
+
+2.4 SLVT share
 --------------
 
 Standard cells of type CORE are counted at each level, without macros, filler, decap,
 taps and tie cells. Cells whose master ends in ``_SL`` are SLVT. Each level's share is
 held to the bar on its own.
 
-2.4 Floorplan sizes
+2.5 Floorplan sizes
 -------------------
 
 Partition utilization is the area of the placed standard cells (taps included, filler
@@ -98,7 +133,7 @@ that face each other with no other macro between them. The space between the nor
 partitions and the SRAMs above them is the band's own strip of standard cells, so an
 SRAM facing a partition is not counted as a channel.
 
-2.5 Flat clock tree and timing
+2.6 Flat clock tree and timing
 ------------------------------
 
 OpenSTA reads the kit's Liberty for the corner (every threshold flavour), the SRAMs'
@@ -137,6 +172,9 @@ Check                Case                                Seen
 ``latency``          ``latency_extra_stage/`` adds a     Weight path 10 cycles
                      register ahead of the weight input
                      register
+``reset_paths``      ``reset_paths_enable_gate.sv``, a   ``count`` enable reached through one
+                     synchronizer whose output gates     gate, 1 violation
+                     the enable of an unreset counter
 ``slvt_share``       ``slvt_swap.tcl`` moves two cells   42.8% in the partition, 45.0% at
                      in five to SLVT                     the top
 ``floorplan_sizes``  ``floorplan_sizes_faults.tcl``      Column channel 15.8 um
@@ -148,6 +186,16 @@ Check                Case                                Seen
                      sets a setup uncertainty of one
                      core period
 ===================  ==================================  =====================================
+
+The target ``check-bad-reset_paths`` first runs the clean case
+``reset_paths_retimed.sv``, which must pass. It has a synchronizer of inferred
+asynchronous-clear flip-flops whose output is used only through a retiming register
+and to hold a second synchronizer of kit cells, and it passes with no violation.
+
+On the RTL of commit ``a0189db``, in which the top's control registers took their
+domain's synchronizer output as a synchronous reset and every ready port was gated
+by it, the check printed 88 violations, among them the four ``weightN_ready``
+ports, ``ingress_ready``, and the enable of the crossing FIFO's write pointer.
 
 The ``four_state`` case was run on a copy of the RTL in which the two generate-loop
 comparisons that Icarus rejects were rewritten (section 4). The flat checks can show

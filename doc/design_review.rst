@@ -14,8 +14,10 @@ Yellowfin-GEMV design review
 The plan of Yellowfin-GEMV was reviewed before design work began. The review
 worked concrete cases through the plan and recomputed its budgets, and every
 finding below was shown with a failing case. Each was fixed in the plan, and the
-Yellowfin-GEMV specification carries the fix. The table gives, for each finding,
-the testbench run or the flow run that covers it.
+Yellowfin-GEMV specification carries the fix. Findings 13 to 15 came from a later
+review of the plan against the RTL at its freeze, and were fixed in the RTL and
+the specification. The table gives, for each finding, the testbench run or the
+flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +125,36 @@ the testbench run or the flow run that covers it.
      - The top takes 2.0% and each partition 0.5%, with a feed point on the
        straps under each bump and bumps at most 50 um apart.
      - signoff ir
+   * - 13
+     - Local rows 0 and 1 share one partial-sum word. With two idle cycles
+       between their weight beats, or at M = 32 at full rate, row 1 reads the
+       word at the edge at which row 0's sum is written into its other half,
+       and a 1R1W macro gives no defined read data then.
+     - High
+     - The accumulator keeps, forwards and reads whole words by bank and word
+       address. Each step carries the other half of its word, takes both halves
+       from the youngest step in flight on its word, and reads the SRAM only
+       when there is none, so no read meets a write of its word.
+     - ``+test=word_collision``, ``+test=forwarding``
+   * - 14
+     - The ingress synchronizer's output falls at any time and gates
+       ``ingress_ready`` and so the FIFO push. The write pointer, which an
+       ingress reset alone does not clear, can sample that push differently in
+       each of its bits and skip or repeat a word.
+     - Medium
+     - Each synchronizer drives only a plain retiming register, and every
+       ready gate, FIFO push and synchronous reset comes from that register, so
+       both edges of every reset are timed.
+     - reset path check, ``+test=ingress_reset``
+   * - 15
+     - A core reset pulse shorter than a cycle resets the top at two edges and
+       the partitions, three registers later, at two later edges, while
+       ``weightN_ready`` is high from the old layer. A beat of the restarted
+       stream is taken and then cleared, and old done flags reach the
+       sequencer after its release.
+     - Medium
+     - The core reset is held for nine cycles after its retiming register and
+       the partitions' copy is released three cycles earlier, so both levels
+       are in reset together for at least six cycles and leave it at one edge.
+       ``weightN_ready`` stays low until then, and a source restarts on ready.
+     - ``+test=short_reset``, ``+test=core_reset``

@@ -237,9 +237,15 @@ Case                                         Outcome
 Buffer load against buffer read              Cannot meet: a vector is loaded only after the
                                              previous layer's last drain step, and read only
                                              after it is complete
-Partial-sum read and write of the same row   The read returns the newest sum, including sums
-in flight                                    not yet written to the memory (forwarding)
-First block of a layer                       Writes its sum without reading the memory
+Partial-sum steps in flight on one word      A step takes the newest word, including sums not
+(local rows 2w and 2w + 1)                   yet written, from the youngest step in flight on
+                                             that word and does not read the memory, so no
+                                             read meets a write of its word (forwarding)
+First block of a layer                       Adds its products to zero, and reads or takes
+                                             its word only for the other row's half
+Drain read against partial-sum write         Cannot meet: drain steps are given only with
+                                             ``layer_done`` high, which rises at the edge of
+                                             the layer's last write
 Broadcast block and a partition still        The broadcast register is replaced only after
 holding the previous block                   every partition has taken it
 Crossing FIFO full                           ``ingress_ready`` low
@@ -262,32 +268,59 @@ Below that each block waits for the hand-off.
 8. Resets
 =========
 
-Both reset pins are asynchronous. Each clock domain has one synchronizer that
-asserts its reset at once and releases it on the second rising edge of its own
-clock after the pin rises.
+Both reset pins are asynchronous. Each clock domain has a synchronizer followed by
+a retiming register on its own clock, so a reset takes effect and ends at rising
+edges of that clock. The edges at which this happens are listed below, counted in
+each domain's own clock from the pin change. When a pin changes within a setup
+time of an edge, every count that follows from it may be one edge later.
+
+=========================  =======  =====================  ===============  ============
+Pin change                 Domain   Last edge that can     Logic in reset   Logic runs
+                                    complete a transfer    from edge        from edge
+=========================  =======  =====================  ===============  ============
+``core_rst_n`` falls       Core     2                      3
+``core_rst_n`` rises       Core                                             13
+``ingress_rst_n`` falls    Ingress  1                      2
+``ingress_rst_n`` rises    Ingress                                          4
+=========================  =======  =====================  ===============  ============
+
+The core domain includes the partitions. They enter reset three edges after the
+top, while ``weightN_ready`` is already low, and leave it at the same edge as the
+top. The ingress domain also follows the core domain's reset. It counts the edges
+of its table rows from the core domain's second edge after ``core_rst_n`` falls and
+from its twelfth edge after ``core_rst_n`` rises, or from its own pin, whichever
+comes later.
+
+Every ready output and ``result_valid`` is low from the edge after the last one
+that can complete a transfer until its domain runs again, and a ready output rises
+only when the logic behind it can take a beat. A transfer completed before the
+reset took effect belongs to the traffic before the reset and is discarded, and so
+is a result beat that leaves at such an edge. A source restarts its stream after a
+reset from its port's ready output alone. It presents its first beat no earlier than
+the edge at which ready is low, which follows from the table for a pulse of any
+length, and never counts cycles from the pin's rise. ``weightN_ready`` in particular
+stays low until every unit, the partitions included, has left reset and partition N
+has started a layer.
 
 8.1 Core reset
 --------------
 
-``core_rst_n`` resets both domains. While it is low, and until each domain is
-released, every ready output of that domain is low and ``result_valid`` is low. The
-core domain is released first and the ingress domain after it. After release the
-engine is as after power-up: the FIFO is empty, no layer is pending, and
-``status_error`` and ``status_busy`` are low. Transfers accepted before the reset
-took effect are discarded, and so are all beats, layers and results in flight. A
-beat may be offered in the first cycle after release, and is accepted once the
-port's ready rises.
+``core_rst_n`` resets both domains, the core first and the ingress domain after it,
+and releases them in the same order. After release the engine is as after power-up:
+the FIFO is empty, no layer is pending, and ``status_error`` and ``status_busy`` are
+low. All beats, layers and results in flight are discarded.
 
 8.2 Ingress reset
 -----------------
 
-``ingress_rst_n`` resets the ingress domain alone. ``ingress_ready`` is low from its
-assertion until the core side has cleared the crossing, which takes at most 16
-ingress cycles after release. Every beat that the core had not yet read from the
-crossing FIFO is dropped, and so is a vector whose loading had begun: its layer
-never starts. A layer whose vector had been fully read continues, and its results
-are returned. ``status_error`` is not changed. The core domain, the weight ports and
-the result port are not affected.
+``ingress_rst_n`` resets the ingress domain alone. ``ingress_ready`` is low from the
+edge after the last transfer in the table above until the core side has cleared
+the crossing, which takes at most 16 ingress cycles after the ingress domain runs
+again. Every beat that the core had not yet read from the crossing FIFO is dropped,
+and so is a vector whose loading had begun: its layer never starts. A layer whose
+vector had been fully read continues, and its results are returned.
+``status_error`` is not changed. The core domain, the weight ports and the result
+port are not affected.
 
 9. Test
 =======
@@ -309,7 +342,8 @@ Port                  Dir   Width  Function
 ====================  ====  =====  =======================================================
 ``core_clk``          in    1      Core clock
 ``core_rst_n``        in    1      Synchronous reset, active low, from the top's core
-                                   synchronizer through retiming registers
+                                   reset through two retiming registers, released
+                                   with the top's own reset (section 8)
 ``weight_valid``      in    1      Weight beat valid, straight from the top pin
 ``weight_ready``      out   1      Weight beat accepted; the top gates it with its reset
 ``weight_data``       in    384    Weight beat

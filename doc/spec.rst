@@ -138,12 +138,21 @@ Drain                        Reads one local row of both row units per step and 
 ===========================  =================================================================
 
 A partition that reaches the end of a block with no next block held lowers its
-weight ready. The first block of a layer writes its sums without reading. A row
-returns every R = M / 8 cycles, which can be as short as one cycle, and a read
-issued at or before the write of the same row cannot see that write. The
-accumulator therefore keeps every sum that is not yet readable from the SRAM
-with its row, and forwards the youngest match. A partition raises
-``layer_done`` once its last partial-sum write has completed.
+weight ready. A row returns every R = M / 8 cycles, which can be as short as one
+cycle, and a read issued at or before the write of the same row cannot see that
+write. Local rows 2w and 2w + 1 share word w of a partial-sum SRAM, and a 1R1W
+macro returns no defined data for a word that is written at the same edge. The
+accumulator therefore keeps, forwards and reads whole words. Every step carries
+the other half of its word beside its sum. A step whose word is held by a step
+still in flight takes both halves from the youngest such step, each by its
+position, and does not read the SRAM. Only a step whose word is not in flight
+reads it, the first block of a layer included, because a later step of the other
+row may need that half. The first block adds its products to zero. Writes stay
+masked to the step's own half. A read therefore never meets a write of its word.
+The word matches are registered one stage ahead of the read, so the read enable
+and the one-hot selects of the old sum come from registers and the accumulator's
+adder keeps its single two-way multiplexer. A partition raises ``layer_done`` at
+the edge of its last partial-sum write, and drain reads follow only after that.
 
 4. Pipeline and latency
 =======================
@@ -260,25 +269,40 @@ held at 1.
 6.2 Resets
 ----------
 
-Both reset pins are asynchronous and active low. Each clock domain has one
-reset synchronizer, built from the kit's asynchronous set and clear flip-flops
-and kept out of the scan chains. It asserts its reset at once and releases it on
-its own clock. Every other register uses the synchronized reset synchronously,
-and data registers are left unreset behind their valid bits.
+Both reset pins are asynchronous and active low. Each clock domain has one reset
+synchronizer, built from the kit's asynchronous set and clear flip-flops and kept
+out of the scan chains. It asserts at once and releases on the second rising edge
+of its own clock. Its output can fall at any time, so it drives only a plain
+retiming register on the same clock. Every synchronous reset, ready gate and FIFO
+write in the domain comes from that register or a register after it, so both
+edges of every reset are synchronous and timed. Registers that a reset does not
+clear, such as the crossing FIFO's write pointer under an ingress reset alone and
+the data registers behind their valid bits, therefore never see a signal that
+changes asynchronously with a reset. The synchronizer and the retiming register
+sit together in one wrapper for each domain.
+
+The core reset is held for nine more cycles by a shift register that the
+retiming register clears. The partitions take their reset from a tap three
+cycles earlier in that shift register, because it then passes two registers at
+the top and one in the partition, so the top and the partitions leave reset at
+the same edge. Even a pulse shorter than a cycle keeps the top and the
+partitions in reset together for at least six cycles. In that time every
+partition output returns to its reset value and reaches the sequencer, so no flag
+of the old layer is seen after the release. The partitions enter reset three
+cycles after the top, and the top's gating of ``weightN_ready`` covers them.
 
 ``core_rst_n`` clears both synchronizers and ``ingress_rst_n`` only the ingress
 one. The ingress synchronizer's input is the ingress pin combined with the core
-domain's synchronized reset, so a reset pulse of any length on ``core_rst_n``
-resets both domains and releases the core first and the ingress side after it.
-Every ready output is its ready register combined with its domain's
-synchronized reset, so no port accepts a transfer while the logic behind it is
-in reset. The partitions receive the core domain's synchronized reset through
-retiming registers, as a synchronous reset. The top's gating of
-``weightN_ready`` covers the cycles by which the partitions lag.
+domain's held reset, so a reset pulse of any length on ``core_rst_n`` resets both
+domains and releases the core first and the ingress side after it. Every ready
+output is its ready register combined with its domain's retimed reset, so no port
+accepts a transfer while the logic behind it is in reset. A transfer completed in
+the cycles before a reset takes effect is discarded, and a source restarts its
+stream after a reset on its port's ready output alone, without counting cycles.
 
-The behaviour at the ports during and after each reset, including an ingress
-reset alone in mid-layer, is defined in the Yellowfin-GEMV interface
-specification, section 8.
+The edges at which each reset takes effect and ends, and the behaviour at the
+ports during and after each reset, including an ingress reset alone in mid-layer,
+are defined in the Yellowfin-GEMV interface specification, section 8.
 
 7. Test
 =======

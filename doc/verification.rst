@@ -50,6 +50,12 @@ given by ``+period_ns`` and ``ingress_clk`` at 1.25 ns. Both reset pins start hi
 fall 1 ns into the run, so that the synchronizers see an asserting edge from any start
 state, and no output is judged before then.
 
+The SRAMs are simulated with the models in ``sim/macros/``. A read of the word of a
+``fakeregfile_128x64`` that is written at the same edge returns all X, and a write to a
+``fakeram_256x128`` sets its read data to all X, since neither macro defines its read
+data in that case. Verilator, which runs the bench, is two-state and turns an X into
+random bits, so such a read shows as a wrong sum.
+
 A source on each port follows the valid/ready rules, holding each beat until it is
 taken. The ingress source sends configuration and activation beats, and hands a layer
 to the four weight sources and to the result check once the last beat of its vector is
@@ -62,7 +68,8 @@ The checks made in every run are listed below.
 =======================================  ====================================================
 Check                                    Rule
 =======================================  ====================================================
-Result beats                             Equal to the model, in order, none missing or extra
+Result beats                             Equal to the model, in order, none missing or extra,
+                                         and no bit unknown
 ``result_last``                          High on beat R - 1 of each layer only
 Result hold                              A stalled result beat is held unchanged
 Ready in reset                           ``weightN_ready`` and ``result_valid`` low while the
@@ -83,11 +90,17 @@ Watchdog                                 Fails a run after 20,000 core cycles wi
 Reset pins and flushes move only at least 0.15 ns away from every rising edge of
 either clock, so that no transfer is in doubt.
 
+The bench sees only the ports, because the sign-off command fails a bench that
+reaches inside the design. It therefore cannot see the cycles in which a partition
+is still in reset after the core domain has been released. A weight beat taken in
+such a cycle is lost inside the design, and shows as a layer that does not finish or
+as a wrong result.
+
 3. Runs
 =======
 
-The runs are listed below with the design-review finding that each covers. All twelve
-together simulate in about 4 s on the RTL.
+The runs are listed below with the design-review finding that each covers. All
+fourteen together simulate in about 4 s on the RTL.
 
 =========================  =================================================  ========================
 Run                        Stimulus and check                                 Design-review finding
@@ -141,13 +154,42 @@ Run                        Stimulus and check                                 De
                            layer. Each good layer after them is checked.
 ``+test=random +seed=2``   The shape corners 4,096 x 64 and 8 x 16,384, then  (none)
 ``+test=random +seed=3``   random shapes and bit widths with light stalls.
+``+test=word_collision``   3-bit layers of M = 16, 24, 40, 64 and 2,112 over  Partial-sum read during
+                           2 to 8 blocks. Each weight stream pauses exactly   a write of its word
+                           two cycles between the beats of local rows 0 and
+                           1, and 1 to 4 cycles before every other odd row
+                           and, at M = 16, before row 0, so that the read of
+                           one row of a partial-sum word meets the write of
+                           the other at every distance. Then M = 32 at full
+                           rate, at 3 and 2 bits. Prints how many row 1
+                           beats were taken exactly two idle cycles after
+                           row 0.
+``+test=short_reset``      Core reset pulses of 0.3 ns, 1.5, 3 and 20 core    Short core reset during
+                           cycles, each during the vector load, at the first  a layer
+                           weight beats, mid-stream, at the last weight
+                           beats, in the drain and while results return,
+                           then six more of 0.3 ns mid-stream at other clock
+                           phases. A 0.3 ns pulse lies between two core
+                           edges. After each pulse the same layer is sent
+                           again from its configuration, and its weight
+                           streams from their first beat, offered as the pin
+                           rises. A port counts a beat only once it has seen
+                           its ready low at an edge after the pin fell, and
+                           offers again a beat taken before then, since that
+                           beat was taken before the reset took effect.
+                           Every result must match, each port must have
+                           taken exactly the layer's beats, and the layer
+                           must finish within 2 (S + K / 16) + 400 core
+                           cycles of the release for S steps per partition.
 =========================  =================================================  ========================
 
 4. Results
 ==========
 
 The runs were made with ``signoff run signoff/yellowfin_gemv.toml --only design,bench``.
-All twelve passed on the RTL. The rates measured are listed below.
+With the earlier SRAM models, in which a read of a word written at the same edge
+returned the old word, the first twelve runs passed on the RTL. The rates measured
+are listed below.
 
 ==========================  ======================  ==============
 Figure                      Weights per core cycle  Bound
@@ -167,6 +209,40 @@ Gate-level runs were not made. The ingress-side clearing time is checked from th
 returns. The behaviour of ``status_busy`` after an ingress reset drops a vector whose
 configuration the core had already read is not specified, so that check is off during
 that case.
+
+The fourteen runs with the present bench and SRAM models were made with the same
+command on the RTL of commit ``a0189db``, which predates the fixes for a read that
+meets a write of its word and for a short core reset. The results are listed below.
+
+=========================  ===========  ================================================
+Run                        Result       First failure
+=========================  ===========  ================================================
+``+test=workload``         pass
+``+test=rate``             fail         M = 32, result beat 0 wrong
+``+test=back_to_back``     pass
+``+test=bits2``            pass
+``+test=forwarding``       fail         M = 32, result beat 0 wrong
+``+test=rotation``         pass
+``+test=ingress_reset``    fail         M = 32 at 2 bits, result beat 0 wrong
+``+test=core_reset``       fail         M = 32, result beat 0 wrong
+``+test=stalls +seed=1``   fail         M = 112 at 2 bits, result beat 1 wrong
+``+test=errors``           fail         M = 32, result beat 0 wrong
+``+test=random +seed=2``   fail         M = 944, result beat 15 wrong
+``+test=random +seed=3``   fail         M = 152, result beat 3 wrong
+``+test=word_collision``   fail         Every layer has wrong sums, 145 errors in all
+``+test=short_reset``      fail         10 of 30 pulses, all of 0.3 ns or 1.5 cycles at
+                                        the first weights or mid-stream. Every beat
+                                        was taken and the layer did not finish.
+=========================  ===========  ================================================
+
+The wrong sums come from partial-sum reads that meet the write of the other row of
+their word, which the old models hid. In ``+test=short_reset`` a pulse that ends
+between two edges releases the top's ready gating two cycles before the partitions
+leave reset, and the ports take the restarted layer's first beats in those cycles
+(``weightN_ready`` is high with no layer loaded). A separate run of the same test
+with a probe bound into the design, which is not part of the bench, showed those
+beats taken while the partitions' ``core_rst_n`` was low. With the top's ready also
+gated by each partition's reset, in a copy of the RTL, all 30 pulses passed.
 
 5. Known survivors
 ==================

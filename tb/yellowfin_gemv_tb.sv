@@ -183,6 +183,7 @@ module yellowfin_gemv_tb;
   longint       ingress_cycle     = 0;
   longint       last_progress     = 0;
   realtime      last_core_edge    = 0.0;
+  realtime      last_core_step    = 0.0;
   realtime      last_ingress_edge = 0.0;
   int           core_release      = 0;
   int           ingress_release   = 0;
@@ -235,6 +236,24 @@ module yellowfin_gemv_tb;
   longint       window_first      = -1;
   longint       window_last       = -1;
 
+  // weight pauses between rows that share a partial-sum word
+  bit           word_pauses       = 1'b0;
+  int           weight_pause [4]  = '{0, 0, 0, 0};
+  longint       row_taken [4]     = '{0, 0, 0, 0};
+  int           row_pairs         = 0;
+  int           row_pairs_exact   = 0;
+
+  // weight beats taken on each port since the last core reset
+  int           port_beats [4]    = '{0, 0, 0, 0};
+
+  // After a core reset with restart_by_ready set, a port counts beats only
+  // once it has seen its ready low at an edge. A beat taken before then was
+  // taken before the reset took effect, and is offered again.
+  bit           restart_by_ready    = 1'b0;
+  bit           ingress_seen_low    = 1'b1;
+  bit           weight_seen_low [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  int           offered_again       = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -274,6 +293,9 @@ module yellowfin_gemv_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    if (last_core_edge > 0.0) begin
+      last_core_step = $realtime - last_core_edge;
+    end
     last_core_edge = $realtime;
     core_cycle <= core_cycle + 1;
   end
@@ -390,8 +412,12 @@ module yellowfin_gemv_tb;
     vector_open    = 1'b0;
     for (int p = 0; p < PARTITIONS; p++) begin
       weight_queue[p].delete();
-      weight_index[p] = 0;
+      weight_index[p]    = 0;
+      weight_pause[p]    = 0;
+      port_beats[p]      = 0;
+      weight_seen_low[p] = !restart_by_ready;
     end
+    ingress_seen_low = !restart_by_ready;
     weight_valid   <= '0;
     result_queue.delete();
     result_row     = 0;
@@ -414,7 +440,9 @@ module yellowfin_gemv_tb;
   // ==========================================================================
 
   always @(posedge ingress_clk) begin
-    if (ingress_valid && ingress_ready) begin
+    if (ingress_valid && ingress_ready && !ingress_seen_low) begin
+      offered_again++;
+    end else if (ingress_valid && ingress_ready) begin
       last_progress = core_cycle;
       beats_accepted++;
       if (ingress_in_reset()) begin
@@ -445,6 +473,9 @@ module yellowfin_gemv_tb;
       void'(ingress_layers.pop_front());
       void'(ingress_prequeued.pop_front());
       ingress_valid <= 1'b0;
+    end
+    if (!ingress_ready) begin
+      ingress_seen_low = 1'b1;
     end
 
     if (!ingress_valid || ingress_ready) begin
@@ -480,7 +511,9 @@ module yellowfin_gemv_tb;
 
   always @(posedge core_clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (weight_valid[p] && weight_ready[p]) begin
+      if (weight_valid[p] && weight_ready[p] && !weight_seen_low[p]) begin
+        offered_again++;
+      end else if (weight_valid[p] && weight_ready[p]) begin
         last_progress = core_cycle;
         if (weight_queue[p].size() == 0) begin
           fail($sformatf("weight port %0d accepted a beat that was not offered", p));
@@ -490,18 +523,31 @@ module yellowfin_gemv_tb;
           end
           window_last     = core_cycle;
           window_weights += BEAT_BITS / weight_queue[p][0].bits;
+          port_beats[p]++;
+          if (word_pauses) begin
+            count_row_pair(weight_queue[p][0], p, weight_index[p]);
+          end
           weight_index[p]++;
           if (weight_index[p] == weight_queue[p][0].weight_beats()) begin
             void'(weight_queue[p].pop_front());
             weight_index[p] = 0;
           end
+          if (word_pauses && weight_queue[p].size() != 0) begin
+            weight_pause[p] = pause_before(weight_queue[p][0], p, weight_index[p]);
+          end
         end
         weight_valid[p] <= 1'b0;
       end
+      if (!weight_ready[p]) begin
+        weight_seen_low[p] = 1'b1;
+      end
 
       if (!weight_valid[p] || weight_ready[p]) begin
-        if (weight_queue[p].size() != 0 && !weight_hold &&
-            !weight_random[p].chance(weight_stall[p])) begin
+        if (weight_pause[p] > 0) begin
+          weight_pause[p]--;
+          weight_valid[p] <= 1'b0;
+        end else if (weight_queue[p].size() != 0 && !weight_hold &&
+                     !weight_random[p].chance(weight_stall[p])) begin
           weight_valid[p] <= 1'b1;
           weight_data[p]  <= weight_queue[p][0].weight_beat(p, weight_index[p]);
         end else begin
@@ -519,6 +565,53 @@ module yellowfin_gemv_tb;
       end
     end
   endtask
+
+  // Idle cycles before weight beat index of a 3-bit layer, whose beats are
+  // its steps. Local rows 2j and 2j + 1 share a partial-sum word, so the
+  // second waits 1 to 4 cycles after the first, and row 1 exactly 2. At
+  // R = 2, row 0 of the next block shares the word with row 1 as well.
+  function automatic int pause_before(input gemv_layer layer, input int partition,
+                                      input int index);
+    int rows;
+    int row;
+    int block;
+
+    if (layer.bits != 3) begin
+      return 0;
+    end
+    rows  = layer.local_rows();
+    row   = index % rows;
+    block = index / rows;
+    if (row == 1) begin
+      return 2;
+    end
+    if (row % 2 == 1) begin
+      return 1 + (row / 2 + block + partition) % 4;
+    end
+    if (row == 0 && rows == 2 && block > 0) begin
+      return 1 + (block + partition) % 4;
+    end
+    return 0;
+  endfunction
+
+  // Counts the row-1 beats taken exactly two idle cycles after row 0
+  function automatic void count_row_pair(input gemv_layer layer, input int partition,
+                                         input int index);
+    int row;
+
+    if (layer.bits != 3 || layer.local_rows() < 2) begin
+      return;
+    end
+    row = index % layer.local_rows();
+    if (row == 0) begin
+      row_taken[partition] = core_cycle;
+    end else if (row == 1) begin
+      row_pairs++;
+      if (core_cycle - row_taken[partition] == 3) begin
+        row_pairs_exact++;
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Result sink and output checks
@@ -614,7 +707,10 @@ module yellowfin_gemv_tb;
     expected = layer.result_beat(result_row);
     last     = result_row == layer.local_rows() - 1;
     beats_checked++;
-    if (result_data !== expected) begin
+    if ($isunknown(result_data)) begin
+      fail($sformatf("layer %s seed %h result beat %0d has unknown bits: %h", layer.name,
+                     layer.seed, result_row, result_data));
+    end else if (result_data !== expected) begin
       fail($sformatf("layer %s seed %h result beat %0d: got %h, expected %h", layer.name,
                      layer.seed, result_row, result_data, expected));
     end
@@ -683,6 +779,43 @@ module yellowfin_gemv_tb;
     discard_all();
     #(width_ns);
     wait_quiet_point();
+    core_rst_n = 1'b1;
+  endtask
+
+  // Distance from a coming time to the nearest rising edge of either clock,
+  // from the edges already seen and the periods as simulated
+  function automatic real edge_distance(input realtime at);
+    real since;
+    real phase;
+    real distance;
+
+    since    = at - last_core_edge;
+    phase    = since - last_core_step * $floor(since / last_core_step);
+    distance = (phase < last_core_step - phase) ? phase : last_core_step - phase;
+    since    = at - last_ingress_edge;
+    phase    = since - INGRESS_PERIOD_NS * $floor(since / INGRESS_PERIOD_NS);
+    if (phase < distance) begin
+      distance = phase;
+    end
+    if (INGRESS_PERIOD_NS - phase < distance) begin
+      distance = INGRESS_PERIOD_NS - phase;
+    end
+    return distance;
+  endfunction
+
+  // A pulse of exactly the given width whose two ends are both clear of
+  // every rising edge
+  task automatic pulse_core_reset_exact(input real width_ns);
+    forever begin
+      wait_quiet_point();
+      if (edge_distance($realtime + width_ns) >= QUIET_NS) begin
+        break;
+      end
+      #0.05;
+    end
+    core_rst_n = 1'b0;
+    discard_all();
+    #(width_ns);
     core_rst_n = 1'b1;
   endtask
 
@@ -976,6 +1109,142 @@ module yellowfin_gemv_tb;
     check_after_core_release();
   endtask
 
+  task automatic test_word_collision();
+    // M = 2112 gives 264 local rows, so rows 256 to 263 fall in the second bank.
+    int rows [5]    = '{16, 24, 40, 64, 2112};
+    int columns [5] = '{512, 512, 512, 256, 128};
+
+    word_pauses = 1'b1;
+    foreach (rows[i]) begin
+      send_layer(random_layer(rows[i], columns[i], 3));
+    end
+    wait_done();
+    word_pauses = 1'b0;
+    $display("word_collision: %0d of %0d row 1 beats taken two idle cycles after row 0",
+             row_pairs_exact, row_pairs);
+
+    // full rate, where rows of one word follow each other by one cycle
+    open_window();
+    send_layer(random_layer(32, 1024, 3));
+    wait_done();
+    $display("word_collision: M = 32 at %0.2f weights per cycle", window_rate());
+    send_layer(random_layer(32, 1024, 2));
+    wait_done();
+  endtask
+
+  // Points of a layer at which a reset pulse lands
+  localparam int AT_LOAD   = 0;
+  localparam int AT_FIRST  = 1;
+  localparam int AT_MIDDLE = 2;
+  localparam int AT_LAST   = 3;
+  localparam int AT_DRAIN  = 4;
+  localparam int AT_RETURN = 5;
+
+  task automatic wait_layer_point(input gemv_layer layer, input int point);
+    case (point)
+      AT_LOAD: begin
+        while (!(vector_open && beats_accepted >= layer.activation_beats() / 2)) begin
+          @(negedge ingress_clk);
+        end
+      end
+      AT_FIRST: begin
+        while (weight_index[0] < 1) begin
+          @(negedge core_clk);
+        end
+      end
+      AT_MIDDLE: begin
+        while (weight_index[0] < layer.weight_beats() / 2) begin
+          @(negedge core_clk);
+        end
+      end
+      AT_LAST: begin
+        while (weight_index[0] < layer.weight_beats() - 2) begin
+          @(negedge core_clk);
+        end
+      end
+      AT_DRAIN: begin
+        while (weight_queue[0].size() != 0 || weight_queue[1].size() != 0 ||
+               weight_queue[2].size() != 0 || weight_queue[3].size() != 0) begin
+          @(negedge core_clk);
+        end
+        wait_core_cycles(4);
+      end
+      default: begin
+        while (result_row < 1) begin
+          @(negedge core_clk);
+        end
+      end
+    endcase
+  endtask
+
+  task automatic test_short_reset();
+    real       widths [4];
+    string     names [6] = '{"load", "first weights", "mid-stream", "last weights", "drain",
+                             "return"};
+    int        case_count;
+    int        point;
+    real       width;
+    gemv_layer layer;
+    longint    limit;
+    longint    deadline;
+    longint    released;
+    string     taken;
+
+    widths           = '{0.3, 1.5 * core_period_ns, 3.0 * core_period_ns,
+                         20.0 * core_period_ns};
+    strict_resets    = 1'b1;
+    restart_by_ready = 1'b1;
+
+    // Every width at every point, then pulses shorter than a cycle in
+    // mid-stream at further phases of the clocks
+    case_count = 4 * 6 + 6;
+    for (int i = 0; i < case_count; i++) begin
+      width = (i < 24) ? widths[i % 4] : 0.3;
+      point = (i < 24) ? i / 4 : AT_MIDDLE;
+      layer = random_layer(64, 1024, (i % 3 == 2) ? 2 : 3);
+      beats_accepted = 0;
+      send_layer(layer);
+      wait_layer_point(layer, point);
+
+      // phase of the pulse against both clocks
+      wait_core_cycles(i % 4);
+      #(0.09 * (i % 7));
+      offered_again = 0;
+      pulse_core_reset_exact(width);
+
+      // The same layer again from its first beat on every port
+      resume_after_core_reset(layer);
+      released = core_cycle;
+      limit    = 2 * (layer.steps() + 2 * layer.activation_beats()) + 400;
+      deadline = core_cycle + limit;
+      while (work_pending() && core_cycle < deadline) begin
+        @(negedge core_clk);
+      end
+
+      // The outcome is printed as well, since only the first errors are.
+      if (work_pending()) begin
+        fail($sformatf("pulse %0d: layer %s not done within %0d core cycles", i, layer.name,
+                       limit));
+        taken = $sformatf("%0d/%0d/%0d/%0d of %0d", port_beats[0], port_beats[1],
+                          port_beats[2], port_beats[3], layer.weight_beats());
+        $display("short_reset pulse %0d: %0.2f ns at %s, %s not done, beats %s, %0d offered again",
+                 i, width, names[point], layer.name, taken, offered_again);
+        pulse_core_reset(20 * core_period_ns);
+        wait_core_cycles(8);
+        continue;
+      end
+
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (port_beats[p] != layer.weight_beats()) begin
+          fail($sformatf("pulse %0d: port %0d took %0d beats for a layer of %0d", i, p,
+                         port_beats[p], layer.weight_beats()));
+        end
+      end
+      $display("short_reset pulse %0d: %0.2f ns at %s, %s in %0d core cycles, %0d offered again",
+               i, width, names[point], layer.name, core_cycle - released, offered_again);
+    end
+  endtask
+
   task automatic test_stalls();
     int rows;
     int columns;
@@ -1124,18 +1393,20 @@ module yellowfin_gemv_tb;
     power_on_reset();
 
     case (test_name)
-      "workload":      test_workload();
-      "rate":          test_rate();
-      "back_to_back":  test_back_to_back();
-      "bits2":         test_bits2();
-      "forwarding":    test_forwarding();
-      "rotation":      test_rotation();
-      "ingress_reset": test_ingress_reset();
-      "core_reset":    test_core_reset();
-      "stalls":        test_stalls();
-      "errors":        test_errors();
-      "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "rate":           test_rate();
+      "back_to_back":   test_back_to_back();
+      "bits2":          test_bits2();
+      "forwarding":     test_forwarding();
+      "rotation":       test_rotation();
+      "ingress_reset":  test_ingress_reset();
+      "core_reset":     test_core_reset();
+      "stalls":         test_stalls();
+      "errors":         test_errors();
+      "word_collision": test_word_collision();
+      "short_reset":    test_short_reset();
+      "random":         test_random();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     // nothing more may come out

@@ -45,7 +45,10 @@ set pin_layer           M5
 set pin_length          0.192
 set pin_edge_gap        2.0
 set south_pin_pattern   weight_*
-set shared_pin_tracks   2
+
+# At two tracks a pin the shared group took 62 um, and the top's M7 over the
+# north row could not carry the south row's nets down through that span
+set shared_pin_tracks   3
 set clock_gap_tracks    4
 
 # ----------------------------------------------------------------------------

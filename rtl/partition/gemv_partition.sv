@@ -75,10 +75,20 @@ module gemv_partition #(
   logic [1:0]             write_load;
   logic [ROW_WIDTH-3:0]   write_address_next;
   logic                   write_upper_next;
-  logic                   old_from_accumulator;
-  logic                   old_from_history;
-  logic                   old_from_memory;
+  logic                   own_from_accumulator;
+  logic                   own_from_partner;
+  logic                   own_from_history;
+  logic                   own_from_history_partner;
+  logic                   own_from_old_other;
+  logic [3:0]             own_from_memory;
   logic                   feedback;
+  logic                   other_from_accumulator;
+  logic                   other_from_partner;
+  logic                   other_from_history;
+  logic                   other_from_history_partner;
+  logic                   other_from_old_other;
+  logic [3:0]             other_from_memory;
+  logic                   other_feedback;
   logic                   drain_load;
 
   assign scan_out = '0;
@@ -174,30 +184,40 @@ module gemv_partition #(
   accumulate_control #(
     .ROW_WIDTH (ROW_WIDTH)
   ) u_control (
-    .clk                  (core_clk),
-    .reset_n              (reset_n),
-    .step_valid           (step_valid),
-    .step_row             (step_row),
-    .step_first           (step_first),
-    .step_last            (step_last),
-    .layer_start          (layer_start),
-    .layer_done           (layer_done),
-    .drain_valid          (drain_request),
-    .drain_row            (drain_request_row),
-    .drain_load           (drain_load),
-    .drain_sum_valid      (drain_sum_valid),
-    .read_enable          (read_enable),
-    .read_address         (read_address),
-    .read_bank            (read_bank),
-    .read_upper           (read_upper),
-    .write_enable         (write_enable),
-    .write_load           (write_load),
-    .write_address_next   (write_address_next),
-    .write_upper_next     (write_upper_next),
-    .old_from_accumulator (old_from_accumulator),
-    .old_from_history     (old_from_history),
-    .old_from_memory      (old_from_memory),
-    .feedback             (feedback)
+    .clk                        (core_clk),
+    .reset_n                    (reset_n),
+    .step_valid                 (step_valid),
+    .step_row                   (step_row),
+    .step_first                 (step_first),
+    .step_last                  (step_last),
+    .layer_start                (layer_start),
+    .layer_done                 (layer_done),
+    .drain_valid                (drain_request),
+    .drain_row                  (drain_request_row),
+    .drain_load                 (drain_load),
+    .drain_sum_valid            (drain_sum_valid),
+    .read_enable                (read_enable),
+    .read_address               (read_address),
+    .read_bank                  (read_bank),
+    .read_upper                 (read_upper),
+    .write_enable               (write_enable),
+    .write_load                 (write_load),
+    .write_address_next         (write_address_next),
+    .write_upper_next           (write_upper_next),
+    .own_from_accumulator       (own_from_accumulator),
+    .own_from_partner           (own_from_partner),
+    .own_from_history           (own_from_history),
+    .own_from_history_partner   (own_from_history_partner),
+    .own_from_old_other         (own_from_old_other),
+    .own_from_memory            (own_from_memory),
+    .feedback                   (feedback),
+    .other_from_accumulator     (other_from_accumulator),
+    .other_from_partner         (other_from_partner),
+    .other_from_history         (other_from_history),
+    .other_from_history_partner (other_from_history_partner),
+    .other_from_old_other       (other_from_old_other),
+    .other_from_memory          (other_from_memory),
+    .other_feedback             (other_feedback)
   );
 
   for (genvar unit = 0; unit < ROW_UNITS; unit++) begin : g_row_unit
@@ -206,27 +226,37 @@ module gemv_partition #(
       .ELEMENT_WIDTH (ELEMENT_WIDTH),
       .ADDRESS_WIDTH (ROW_WIDTH - 2)
     ) u_row_unit (
-      .clk                  (core_clk),
-      .scan_enable          (scan_enable),
-      .low_negative         (low_negative[unit*LANES +: LANES]),
-      .high_single          (high_single[unit*LANES +: LANES]),
-      .high_double          (high_double[unit*LANES +: LANES]),
-      .high_negative        (high_negative[unit*LANES +: LANES]),
-      .block                (current_block),
-      .read_enable          (read_enable),
-      .read_address         (read_address),
-      .read_bank            (read_bank),
-      .read_upper           (read_upper),
-      .write_enable         (write_enable),
-      .write_load           (write_load),
-      .write_address_next   (write_address_next),
-      .write_upper_next     (write_upper_next),
-      .old_from_accumulator (old_from_accumulator),
-      .old_from_history     (old_from_history),
-      .old_from_memory      (old_from_memory),
-      .feedback             (feedback),
-      .drain_load           (drain_load),
-      .drain_sum            (drain_sum[unit*32 +: 32])
+      .clk                        (core_clk),
+      .scan_enable                (scan_enable),
+      .low_negative               (low_negative[unit*LANES +: LANES]),
+      .high_single                (high_single[unit*LANES +: LANES]),
+      .high_double                (high_double[unit*LANES +: LANES]),
+      .high_negative              (high_negative[unit*LANES +: LANES]),
+      .block                      (current_block),
+      .read_enable                (read_enable),
+      .read_address               (read_address),
+      .read_bank                  (read_bank),
+      .read_upper                 (read_upper),
+      .write_enable               (write_enable),
+      .write_load                 (write_load),
+      .write_address_next         (write_address_next),
+      .write_upper_next           (write_upper_next),
+      .own_from_accumulator       (own_from_accumulator),
+      .own_from_partner           (own_from_partner),
+      .own_from_history           (own_from_history),
+      .own_from_history_partner   (own_from_history_partner),
+      .own_from_old_other         (own_from_old_other),
+      .own_from_memory            (own_from_memory),
+      .feedback                   (feedback),
+      .other_from_accumulator     (other_from_accumulator),
+      .other_from_partner         (other_from_partner),
+      .other_from_history         (other_from_history),
+      .other_from_history_partner (other_from_history_partner),
+      .other_from_old_other       (other_from_old_other),
+      .other_from_memory          (other_from_memory),
+      .other_feedback             (other_feedback),
+      .drain_load                 (drain_load),
+      .drain_sum                  (drain_sum[unit*32 +: 32])
     );
   end
 

@@ -28,11 +28,23 @@ module row_unit #(
   input  logic [ADDRESS_WIDTH-1:0]       write_address_next,
   input  logic                           write_upper_next,
 
-  // Accumulator selects
-  input  logic                           old_from_accumulator,
-  input  logic                           old_from_history,
-  input  logic                           old_from_memory,
+  // Old sum selects
+  input  logic                           own_from_accumulator,
+  input  logic                           own_from_partner,
+  input  logic                           own_from_history,
+  input  logic                           own_from_history_partner,
+  input  logic                           own_from_old_other,
+  input  logic [3:0]                     own_from_memory,
   input  logic                           feedback,
+
+  // Other half selects
+  input  logic                           other_from_accumulator,
+  input  logic                           other_from_partner,
+  input  logic                           other_from_history,
+  input  logic                           other_from_history_partner,
+  input  logic                           other_from_old_other,
+  input  logic [3:0]                     other_from_memory,
+  input  logic                           other_feedback,
 
   // Drain
   input  logic                           drain_load,
@@ -69,9 +81,14 @@ module row_unit #(
   logic [SUM_WIDTH-1:0]     step_sum;
   logic [PARTIAL_WIDTH-1:0] accumulator_next;
   logic [PARTIAL_WIDTH-1:0] old_sum;
+  logic [PARTIAL_WIDTH-1:0] old_other;
   logic [PARTIAL_WIDTH-1:0] accumulator;
   logic [PARTIAL_WIDTH-1:0] accumulator_base;
+  logic [PARTIAL_WIDTH-1:0] partner;
   logic [PARTIAL_WIDTH-1:0] history;
+  logic [PARTIAL_WIDTH-1:0] history_partner;
+  logic [PARTIAL_WIDTH-1:0] own_memory;
+  logic [PARTIAL_WIDTH-1:0] other_memory;
   logic [PARTIAL_WIDTH-1:0] read_sum;
   logic [1:0][63:0]         bank_data;
   logic [63:0]              read_word;
@@ -166,19 +183,42 @@ module row_unit #(
   // Accumulator
   // --------------------------------------------------------------------------
 
-  assign read_word = bank_data[read_bank];
-  assign read_sum  = read_upper ? read_word[63:32] : read_word[31:0];
+  // Memory halves, selected by bank and position
+  assign own_memory   = ({PARTIAL_WIDTH{own_from_memory[0]}} & bank_data[0][31:0])
+                      | ({PARTIAL_WIDTH{own_from_memory[1]}} & bank_data[0][63:32])
+                      | ({PARTIAL_WIDTH{own_from_memory[2]}} & bank_data[1][31:0])
+                      | ({PARTIAL_WIDTH{own_from_memory[3]}} & bank_data[1][63:32]);
+  assign other_memory = ({PARTIAL_WIDTH{other_from_memory[0]}} & bank_data[0][31:0])
+                      | ({PARTIAL_WIDTH{other_from_memory[1]}} & bank_data[0][63:32])
+                      | ({PARTIAL_WIDTH{other_from_memory[2]}} & bank_data[1][31:0])
+                      | ({PARTIAL_WIDTH{other_from_memory[3]}} & bank_data[1][63:32]);
 
   assign accumulator_base = feedback ? accumulator : old_sum;
 
   assign accumulator_next = accumulator_base + PARTIAL_WIDTH'(signed'(step_sum));
 
+  // Old sum and other half, from one-hot registered selects
   always_ff @(posedge clk) begin
-    old_sum     <= ({PARTIAL_WIDTH{old_from_accumulator}} & accumulator)
-                 | ({PARTIAL_WIDTH{old_from_history}} & history)
-                 | ({PARTIAL_WIDTH{old_from_memory}} & read_sum);
-    accumulator <= accumulator_next;
-    history     <= accumulator;
+    old_sum   <= ({PARTIAL_WIDTH{own_from_accumulator}} & accumulator)
+               | ({PARTIAL_WIDTH{own_from_partner}} & partner)
+               | ({PARTIAL_WIDTH{own_from_history}} & history)
+               | ({PARTIAL_WIDTH{own_from_history_partner}} & history_partner)
+               | ({PARTIAL_WIDTH{own_from_old_other}} & old_other)
+               | own_memory;
+    old_other <= ({PARTIAL_WIDTH{other_from_accumulator}} & accumulator)
+               | ({PARTIAL_WIDTH{other_from_partner}} & partner)
+               | ({PARTIAL_WIDTH{other_from_history}} & history)
+               | ({PARTIAL_WIDTH{other_from_history_partner}} & history_partner)
+               | ({PARTIAL_WIDTH{other_from_old_other}} & old_other)
+               | other_memory;
+  end
+
+  // Sum and the other half of its word, kept one step longer as history
+  always_ff @(posedge clk) begin
+    accumulator     <= accumulator_next;
+    partner         <= other_feedback ? accumulator : old_other;
+    history         <= accumulator;
+    history_partner <= partner;
   end
 
   // --------------------------------------------------------------------------
@@ -223,6 +263,9 @@ module row_unit #(
   // --------------------------------------------------------------------------
   // Drain
   // --------------------------------------------------------------------------
+
+  assign read_word = bank_data[read_bank];
+  assign read_sum  = read_upper ? read_word[63:32] : read_word[31:0];
 
   // Held at zero between drain results, which also clears it in reset
   always_ff @(posedge clk) begin

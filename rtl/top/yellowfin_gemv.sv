@@ -46,31 +46,45 @@ module yellowfin_gemv (
   // Resets
   // ==========================================================================
 
-  logic core_reset_n;
-  logic ingress_reset_input_n;
-  logic ingress_reset_n;
-  logic partition_reset_retimed_n;
+  logic       core_reset_n;
+  logic       partition_reset_early_n;
+  logic       ingress_reset_input_n;
+  logic       ingress_reset_n;
+  logic       partition_reset_retimed_n;
   logic [3:0] partition_reset_n;
 
-  reset_synchronizer u_core_reset (
+  // The core reset is held for nine cycles after its retiming register
+  // releases, so that even a pulse shorter than a cycle keeps the top and
+  // the partitions in reset together for several cycles. The partitions'
+  // copy is released three cycles early, because it passes two registers
+  // here and one in the partition, so both levels leave reset at one edge.
+  reset_generator #(
+    .HOLD_CYCLES  (9),
+    .EARLY_CYCLES (3)
+  ) u_core_reset (
     .clk           (core_clk),
     .async_reset_n (core_rst_n),
-    .sync_reset_n  (core_reset_n)
+    .reset_n       (core_reset_n),
+    .early_reset_n (partition_reset_early_n)
   );
 
   // The ingress domain is held while the core domain is, so it always
   // releases second.
   assign ingress_reset_input_n = ingress_rst_n && core_reset_n;
 
-  reset_synchronizer u_ingress_reset (
+  // The ingress domain has no hold and no early copy.
+  reset_generator u_ingress_reset (
     .clk           (ingress_clk),
     .async_reset_n (ingress_reset_input_n),
-    .sync_reset_n  (ingress_reset_n)
+    .reset_n       (ingress_reset_n),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .early_reset_n ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // Partition resets, retimed: one shared stage, then one per partition
   always_ff @(posedge core_clk) begin
-    partition_reset_retimed_n <= core_reset_n;
+    partition_reset_retimed_n <= partition_reset_early_n;
     partition_reset_n         <= {4{partition_reset_retimed_n}};
   end
 

@@ -4,7 +4,10 @@
 // ----------------------------------------------------------------------------
 
 // Pin names follow the kit's abstract, which differ from the kit's own model.
-// A read of the word written at the same edge returns the old word.
+// A read of the word that is written at the same edge returns all X, because
+// a 1R1W macro does not guarantee the read data in that case. The check
+// samples the write port at the read edge, so both ports must share a clock,
+// as they do in the design.
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -20,7 +23,9 @@ module fakeregfile_128x64 (
   logic [63:0] memory [0:127];
 
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
   end
