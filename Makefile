@@ -19,7 +19,7 @@ export GRADE_CORNER := slow
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 KEY       := scripts/content_key.sh
 
-.PHONY: FORCE synth floorplan place report picture stitch cts grt route eco gds views clock-layers handoff \
+.PHONY: FORCE synth floorplan place report picture stitch cts grt route eco gds views early-views clock-layers handoff \
         scan-shift scan-shift-bad check-floorplan check-floorplan-bad ci-flow
 FORCE:
 
@@ -116,6 +116,17 @@ $(VIEWS)/$(LEVEL)_%.spef: $(BUILD)/final.slow.spef
 $(VIEWS)/$(LEVEL).lib: $(VIEWS)/$(LEVEL)_slow.lib
 	cp $< $@
 
+# Early views from the clock tree database let the top place, build its tree
+# and route before this level is routed. The top's ECO stage then repairs on
+# the final views.
+EARLY_VIEWS := $(BUILD)/views_cts
+
+$(EARLY_VIEWS)/$(LEVEL)_%.lib: $(BUILD)/cts.odb flow/stages/views.tcl
+	VIEW_CORNER=$* VIEW_SOURCE=cts $(OPENROAD) -log $(BUILD)/logs/views_cts_$*.log flow/stages/views.tcl
+
+$(EARLY_VIEWS)/$(LEVEL).lef: $(EARLY_VIEWS)/$(LEVEL)_slow.lib
+	@test -s $@
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -158,7 +169,8 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 gds: $(BUILD)/final.gds
 clock-layers: $(BUILD)/clock_layers.txt
-handoff: views clock-layers $(BUILD)/routed.png
+early-views: $(foreach corner,$(CORNERS),$(EARLY_VIEWS)/$(LEVEL)_$(corner).lib) $(EARLY_VIEWS)/$(LEVEL).lef
+handoff: early-views views clock-layers $(BUILD)/routed.png
 views: $(BUILD)/final.gds $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) \
        $(VIEWS)/$(LEVEL).lib
 

@@ -1,19 +1,34 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Timing view of the routed block at one corner
+# Timing view of the block at one corner
 # ----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.
 set corners [list $::env(VIEW_CORNER)]
 source flow/stages/kit.tcl
-read_db $build/final.odb
-read_spef $build/final.$corners.spef
+
+# The final views read the extracted parasitics. Early views, from the clock
+# tree database, estimate them and carry the abstract, whose pins and
+# obstructions are those of the final one.
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+read_db $build/$source.odb
+if {$source eq "final"} {
+  set views $build/views
+  read_spef $build/final.$corners.spef
+} else {
+  set views $build/views_$source
+  file mkdir $views
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer $min_trunk_layer
+  estimate_parasitics -placement
+}
 
 # The model is written from a copy of the constraints without a driving cell
 # on the clock port. The top gives the port its own driver, which would
 # otherwise count twice in every arc.
-set model_sdc $build/model_$corners.sdc
+set model_sdc $build/model_${source}_$corners.sdc
 set source [open $::env(SDC)]
 set text   [read $source]
 close $source
@@ -29,4 +44,4 @@ set ::clock_tree_built 1
 read_constraints $model_sdc $scan_stitched
 
 write_timing_model -library_name ${level}_$corners -cell_name $level \
-  $build/views/${level}_$corners.lib
+  $views/${level}_$corners.lib

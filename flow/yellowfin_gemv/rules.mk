@@ -10,9 +10,13 @@ TOP_GRADE    ?= build/grade/asap7_grade.tcl
 TOP_KEY      := scripts/content_key.sh
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 
-# The partition's views once its flow has written them, else a placeholder of
-# its size and ports
-TOP_VIEWS    ?= $(if $(wildcard build/gemv_partition/views/gemv_partition.lef),build/gemv_partition/views,$(TOP_BUILD)/placeholder)
+# The partition's early views (from its clock tree database) once its flow
+# has written them, else a placeholder of its size and ports. Placement, the
+# tree and the route use them. The ECO and final stages, and the GDS, take
+# the partition's final views, which have the same abstract.
+TOP_VIEWS       ?= $(firstword $(foreach views,build/gemv_partition/views_cts build/gemv_partition/views,\
+                     $(if $(wildcard $(views)/gemv_partition.lef),$(views))) $(TOP_BUILD)/placeholder)
+TOP_FINAL_VIEWS ?= build/gemv_partition/views
 
 # The SDC reads the grade file, which takes its derates from the corner named
 # here
@@ -37,8 +41,8 @@ top-placeholder: $(TOP_BUILD)/placeholder/gemv_partition.lef
 # Synthesis
 # ----------------------------------------------------------------------------
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-TOP_VIEW_FILES := $(TOP_VIEWS)/gemv_partition.lef \
-                  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/gemv_partition_$(corner).lib)
+top_view_files = $(1)/gemv_partition.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(1)/gemv_partition_$(corner).lib)
+TOP_VIEW_FILES := $(call top_view_files,$(TOP_VIEWS))
 
 # Only the placeholder is built from here. The partition's own views are
 # read as they stand, so they are never prerequisites: the partition's rules
@@ -72,15 +76,15 @@ top-synth: $(TOP_BUILD)/synth.v
 # ----------------------------------------------------------------------------
 TOP_READER := flow/yellowfin_gemv/constraints.tcl
 
-# stage script, input, output, further inputs
+# stage script, input, output, further inputs, partition views if not the early ones
 define top_stage
 $(TOP_BUILD)/$(3).key: $(TOP_BUILD)/$(2) FORCE
 	@$(TOP_KEY) $$@ $(TOP_BUILD)/$(2) flow/stages/kit.tcl $(1) \
-	  flow/yellowfin_gemv/settings.tcl $(TOP_VIEW_FILES) $(4)
+	  flow/yellowfin_gemv/settings.tcl $(call top_view_files,$(or $(5),$(TOP_VIEWS))) $(4)
 
 $(TOP_BUILD)/$(3): $(TOP_BUILD)/$(3).key
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(basename $(3)).log $(1)
+	$(TOP_ENV) PARTITION_VIEWS=$(or $(5),$(TOP_VIEWS)) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(basename $(3)).log $(1)
 endef
 
 $(eval $(call top_stage,flow/yellowfin_gemv/floorplan.tcl,synth.v,floorplan.odb))
@@ -97,8 +101,8 @@ $(eval $(call top_stage,flow/yellowfin_gemv/stitch.tcl,placed.odb,stitched.odb,$
 $(eval $(call top_stage,flow/yellowfin_gemv/cts.tcl,stitched.odb,cts.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER)))
 $(eval $(call top_stage,flow/yellowfin_gemv/grt.tcl,cts.odb,grt.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER)))
 $(eval $(call top_stage,flow/stages/drt.tcl,grt.odb,routed.odb))
-$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,routed.odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) $(TOP_BUILD)/routed.slow.spef))
-$(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,eco.odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER)))
+$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,routed.odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) $(TOP_BUILD)/routed.slow.spef,$(TOP_FINAL_VIEWS)))
+$(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,eco.odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER),$(TOP_FINAL_VIEWS)))
 
 top-floorplan: $(TOP_BUILD)/taps.odb
 top-place: $(TOP_BUILD)/placed.odb
@@ -132,8 +136,8 @@ $(TOP_BUILD)/%.slow.spef: $(TOP_BUILD)/%.odb flow/stages/extract.tcl
 TOP_KIT      := $(FLOW_HOME)/platforms/asap7
 TOP_KIT_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavour,L R,$(TOP_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                $(TOP_KIT)/lef/fakeram_256x128.lef $(CURDIR)/$(TOP_VIEWS)/gemv_partition.lef
-TOP_PARTITION_GDS := $(if $(TOP_VIEW_DEPS),,$(firstword $(wildcard $(TOP_VIEWS)/gemv_partition.gds \
+                $(TOP_KIT)/lef/fakeram_256x128.lef $(CURDIR)/$(TOP_FINAL_VIEWS)/gemv_partition.lef
+TOP_PARTITION_GDS := $(if $(TOP_VIEW_DEPS),,$(firstword $(wildcard $(TOP_FINAL_VIEWS)/gemv_partition.gds \
                                                                 build/gemv_partition/final.gds)))
 TOP_GDS_IN   := $(foreach flavour,L R,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
                 $(TOP_PARTITION_GDS)
