@@ -49,9 +49,12 @@ is no slower. ``ingress_clk`` serves only the ingress unit, close to its pin.
 
 The block has two reset pins, both on the west edge. Both are asynchronous and
 active low, and may be asserted and released at any time relative to either
-clock. Each is synchronized inside the block, and is released on the second
-rising edge of its own clock after the pin rises, so both clocks must run for a
-release to take effect. The pins are listed below.
+clock. Each is synchronized and retimed inside the block, so a reset takes
+effect and ends only at rising edges of its domain's clock, and both clocks must
+run while a reset is applied. After ``core_rst_n`` rises, the core domain, the
+partitions included, runs from the 13th rising edge of ``core_clk``. The edges
+for both pins and both domains are given in the Yellowfin-GEMV interface
+specification, section 8. The pins are listed below.
 
 ==================  ======================================================================
 Pin                 Resets
@@ -67,6 +70,13 @@ vector unit. While a domain is in reset, its ready outputs and ``result_valid``
 are low, so a transfer offered to the block is simply held. What is discarded
 by each reset is defined in the Yellowfin-GEMV interface specification,
 section 8.
+
+After a core reset the memory fabric restarts each weight stream on its port's
+ready alone. It offers the first beat of the new stream only after it has seen
+``weightN_ready`` low, and never counts cycles from the pin, because a beat
+taken in the edges before the reset took effect is discarded with the old
+stream. ``weightN_ready`` rises once the partitions have left reset and the next
+layer has started. The vector unit restarts on ``ingress_ready`` in the same way.
 
 4. Ports
 ========
@@ -115,8 +125,15 @@ The chain lengths are those of the hand-off netlist.
 In mode ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_enable`` is held
 high. ``scan_enable`` also enables every clock gate, so every gated register
 shifts. It must be low in functional operation. The reset synchronizers are not
-scanned, so the tester sets the synchronized resets from the reset pins. A reset
-pin must be high for at least two edges of its clock before the first capture.
+scanned, so the tester sets their outputs from the reset pins. A reset pin must
+be high for at least two edges of its clock before the first capture. The
+retiming and hold registers behind the synchronizers, and the partitions' reset
+registers, are in the chains and are loaded by the shift.
+
+The ingress synchronizer's output also depends on the shift. Its clear includes
+the last register of the core domain's hold, which is a scan register, so the
+output is high at the first capture only if ``ingress_rst_n`` and that register
+have both been high for at least two ``ingress_clk`` edges before it.
 
 6. Power
 ========

@@ -201,8 +201,8 @@ full rate for every R, down to R = 1.
 --------------
 
 Each row unit holds its 512 partial sums in two ``sram_partial_sum`` instances of
-128 words by 64 bits. Local row r is placed as listed in the following table, and
-each write uses the mask of its half word.
+128 words by 64 bits. Local row r is placed as listed in the following table, so
+rows 2w and 2w + 1 share word w.
 
 =============  ==================================================
 Field          Value
@@ -213,46 +213,90 @@ Half word      Bits [31:0] for even r, bits [63:32] for odd r
 =============  ==================================================
 
 Layers of up to 256 local rows use bank 0 only. One read and one write per cycle
-reach each row unit's memories, and both row units use the same addresses. Each
-memory has its own write address and mask registers beside its pins, loaded through
-a clock gate at the edge before each write to that memory, so the write controls do
-not fan out across the partition at the end of the cycle. The write enables are
-registered at the same edge. The
-memories are not cleared by reset. The first block of a layer writes its sums
-without reading, which overwrites the previous layer.
+reach each row unit's memories, and both row units use the same addresses. A read
+returns the whole word, and each write uses the mask of its half word. Each
+memory has its own write address and mask registers beside its pins, loaded
+through a clock gate at the edge before each write to that memory, so the write
+controls do not fan out across the partition at the end of the cycle. The write
+enables are registered at the same edge. The memories are not cleared by reset.
+
+A step reads its word at edge 5 only when no step in flight holds that word, as
+described in section 5.2, and its read enable stays low otherwise. No read
+therefore meets a write of its own word, for which a 1R1W macro gives no defined
+data. The accumulator takes both halves of the read word through one-hot selects
+of bank and half, registered at edge 5. A drain read uses the same port and
+never meets a write (Yellowfin-GEMV interface specification, section 6).
+
+The first block of a layer adds its products to zero, so its writes replace the
+previous layer's sums. It still reads or takes its word, because every step
+carries the other half of its word.
 
 5.2 Forwarding
 --------------
 
-The read for a step is issued at its edge 5 and returns only writes made at edge 4
-or earlier. A read and a write of the same word at one edge are never relied upon.
-Every sum not yet readable is kept with its row, and the youngest step with the same
-row supplies the old sum, as listed in the following table. Distances are in cycles
-ahead of the reading step.
+A read at edge 5 returns only writes made at edge 4 or earlier, so the steps
+issued in the three cycles before a step are still in flight when it reads. The
+rule by which a step takes its word from them is given in the Yellowfin-GEMV
+specification, section 3.2. Each step carries the other half of its word beside
+its sum, in the registers listed below.
 
-=========  ============================================  ===========================
-Distance   Where the older sum is                        Old sum taken from
-=========  ============================================  ===========================
-1          Being added into the accumulator              Accumulator, fed back at
-                                                         edge 7
-2          Accumulator register                          Accumulator, at edge 6
-3          Written at edge 5, held in the history        History register, at edge 6
-           register
-4 or more  Memory                                        Read data, at edge 6
-=========  ============================================  ===========================
+==========================  =====  =============================================
+Register                    Edge   Content
+==========================  =====  =============================================
+Old sum, old other          6      The step's old sum and the other half
+Accumulator, partner        7      The step's new sum and the other half
+History, history partner    8      The accumulator and partner, one cycle later
+==========================  =====  =============================================
 
-A step of the first block takes zero as its old sum. A row returns every R cycles,
-so R = 1, 2 and 3 use the first three rows of the table and larger R reads the
-memory.
+As a step enters tree stage C at edge 4, the compares of its bank and word
+address with those of the three steps ahead of it are registered, and at edge 5
+the selects of both halves are registered from them. The old-sum and old-other
+registers therefore load through one-hot selects at edge 6, and the adder keeps a
+single two-way multiplexer for the feedback at edge 7. The youngest step in
+flight on the word supplies both halves as listed in the following table. The
+distance is counted in cycles ahead of the reading step, and the row is that of
+the older step.
+
+=========  =====  ===================================  ======================================
+Distance   Row    Own half (old sum)                   Other half
+=========  =====  ===================================  ======================================
+1          Same   Accumulator, fed back at edge 7      Old-other register, at edge 6
+1          Other  Old-other register, at edge 6        Accumulator, into the partner register
+                                                       at edge 7
+2          Same   Accumulator, at edge 6               Partner register, at edge 6
+2          Other  Partner register, at edge 6          Accumulator, at edge 6
+3          Same   History register, at edge 6          History partner register, at edge 6
+3          Other  History partner register, at edge 6  History register, at edge 6
+None       ..     Memory, at edge 6                    Memory, at edge 6
+=========  =====  ===================================  ======================================
+
+At distance 1 the half held in the old-other register is stale when the steps at
+distances 1 and 2 hold different rows of the word, because that half is the sum
+that the step at distance 2 was still adding. It is then taken from the
+accumulator at edge 6 instead. A step of the first block takes zero as its own
+half and the other half as in the table.
+
+After the first block, at full rate, an odd row takes its word from the even row
+one cycle ahead of it, and an even row reads the memory only when R is 5 or more.
+Gaps between steps, from the weight stream or the block hand-off, move steps
+apart, so every row of the table occurs.
 
 6. Reset
 ========
 
 ``core_rst_n`` is sampled by an input register, and the partition's control state
-is reset synchronously from that register. The outputs are low from the second edge
-at which ``core_rst_n`` is low until the second edge after it rises. A layer in
-progress is dropped, and the partial-sum memories keep their contents. Data
-registers are not reset and are qualified by their valid bits.
+is reset synchronously from that register. The outputs are low from the second
+edge at which ``core_rst_n`` is low until the second edge after it rises. A layer
+in progress is dropped, and the partial-sum memories keep their contents. Data
+registers and the forwarding selects are not reset, and are used only behind
+valid bits.
+
+The top drives ``core_rst_n`` through two registers from a tap of its core reset
+hold that releases three cycles before the hold ends. The partition therefore
+enters reset three edges after the top's own logic, while the top already holds
+``weightN_ready`` low, and leaves reset at the same edge as the top. The edges,
+counted from the top's reset pin, are given in the Yellowfin-GEMV interface
+specification, section 8.
 
 7. Registers
 ============
@@ -277,8 +321,8 @@ Current block                   640     Clock gate, at each block move
 Tree stages A to D              1,536   Every cycle (532, 142, 59, 35 per row unit
                                         after constant bits are removed)
 Step sum                        38      Every cycle
-Old sum, accumulator, history   192     Every cycle
+Accumulator and forwarding      384     Every cycle (section 5.2)
 Write address and mask          36      Clock gate per memory, at each write to it
 Drain sum                       64      Every cycle, zero unless a drain result
-Control and tags                158     Synchronous reset on control bits
+Control and tags                173     Synchronous reset on control bits
 ==============================  ======  ==========================================

@@ -242,39 +242,59 @@ The layer's last step sets a flag, and the return that empties the count of step
 in flight while the flag is set is marked as the last beat. No step of the next
 layer is issued until that return has been written.
 
-A return with no step in flight is ignored. It can only come from a partition
-whose retimed reset is still held.
+A return with no step in flight is ignored. It can only come from a partition in
+the edges by which its reset lags the top's, while the merger is in reset.
 
 8. Resets
 =========
 
-Each domain has one ``reset_synchronizer``, and the partitions take the core
-domain's synchronized reset through retiming registers. The connections are given
-in the following table.
+Each domain has one ``reset_generator``, which holds the domain's
+``reset_synchronizer`` and a plain retiming register behind it. In the core domain
+a shift register of nine stages, cleared by the retiming register, holds the
+reset after release. The partitions take their copy from the sixth of those
+stages through two more registers, one common to all four and one for each
+partition, and their own input register. The connections are given in the
+following table.
 
-=================  ==========================  =========================================
-Reset              Asynchronous input          Clears
-=================  ==========================  =========================================
-core domain        ``core_rst_n``              Core registers, both FIFO read pointers,
-                                               the result FIFO
-ingress domain     ``ingress_rst_n`` and the   Ingress registers and the pending clear.
-                   core domain's reset         The write pointer only with the core
-                                               domain's reset
-partitions         core domain's reset, two    Each partition, synchronously
-                   retiming registers
-=================  ==========================  =========================================
+==============  =======================  ====================  ===================================
+Reset           Synchronizer input       Registers after the   Clears
+                                         synchronizer
+==============  =======================  ====================  ===================================
+core domain     ``core_rst_n``           Retiming, nine hold   Core registers, both FIFO read
+                                                               pointers, the result FIFO
+ingress domain  ``ingress_rst_n`` and    Retiming              Ingress registers and the pending
+                the core domain's held                         clear. The write pointer only with
+                reset                                          the core domain's reset
+partitions      That of the core         Retiming, six hold,   Each partition, synchronously
+                domain                   two at the top, one
+                                         in the partition
+==============  =======================  ====================  ===================================
 
-Because the ingress synchronizer's input includes the core domain's synchronized
-reset, a core reset of any length resets both domains and the ingress domain is
-released after the core domain. The write pointer returns to zero when the ingress
-domain is held in reset and a synchronized copy of the core domain's reset is also
+Because the ingress synchronizer's input includes the core domain's held reset, a
+core reset of any length resets both domains and the ingress domain is released
+after the core domain. The write pointer returns to zero when the ingress domain
+is held in reset and a synchronized copy of the core domain's reset is also
 asserted, so an ingress reset alone never moves it.
 
-Each ready output is its ready register ANDed with its domain's synchronized
-reset. ``weightN_ready`` is partition N's ``weight_ready`` ANDed with the core
-domain's reset, and ``result_valid`` is gated in the same way. The partitions leave
-reset two cycles after the core domain, and no partition can be started before
-that, because a layer first needs a configuration from the ingress domain.
+Each ready output is its ready register ANDed with its domain's reset as it
+leaves the generator. ``weightN_ready`` is partition N's ``weight_ready`` ANDed
+with the core domain's held reset, and ``result_valid`` is gated in the same way.
+The partitions enter reset three cycles after the top's core logic, while these
+gates already hold ``weightN_ready`` low, and leave it at the same edge as the
+top. The edges are given in the Yellowfin-GEMV interface specification, section
+8, and the reason for the hold in the Yellowfin-GEMV specification, section 6.2.
+
+The retiming register is a single plain flip-flop. It samples the synchronizer's
+output, which falls asynchronously when a reset asserts, so it can go metastable
+at the assertion. Its output then resolves within the cycle in almost every
+case, but the remaining risk is not zero. In the ingress domain the register
+reaches the ready gate, the holding register's clock gate and the synchronous
+resets with no register between. In the core domain it clears all nine hold
+registers at once, so the hold adds no stage at the assertion. A second plain
+stage would practically remove the risk, at the cost of one cycle of reset
+latency in each domain, which would move every edge of the interface
+specification's reset table by one. The release is not exposed, because the
+synchronizer's output then rises at an edge of its own clock.
 
 9. Test
 =======

@@ -10,8 +10,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
 
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
   -output_drc           $build/logs/drt_violations.rpt \
   -save_guide_updates \
   -verbose              1

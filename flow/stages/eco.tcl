@@ -118,8 +118,6 @@ filler_placement $fill_cells
 global_connect
 
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
   -output_drc $build/logs/eco_violations.rpt \
   -verbose    1
 

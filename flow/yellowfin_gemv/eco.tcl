@@ -92,9 +92,10 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Route and fill
 # ----------------------------------------------------------------------------
+# The detailed router takes its layers from here, and M8 is for power only
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_trunk_layer-$max_trunk_layer
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
   -output_drc           $build/logs/eco_violations.rpt \
   -verbose              1
 set violations [detailed_route_num_drvs]
