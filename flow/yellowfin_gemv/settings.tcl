@@ -92,7 +92,6 @@ set bump_pad_size       16.0
 # ----------------------------------------------------------------------------
 # Placement and routing layers
 # ----------------------------------------------------------------------------
-set core_reset_instance u_core_reset
 set tap_distance        25
 set place_density       0.60
 set min_routing_layer   M2
