@@ -45,16 +45,14 @@
       "+test=rate",
       "+test=back_to_back",
       "+test=bits2",
-      "+test=forwarding",
+      "+test=forwarding,word_collision",
       "+test=rotation",
       "+test=ingress_reset",
-      "+test=core_reset",
+      "+test=core_reset,short_reset",
       "+test=stalls +seed=1",
       "+test=errors",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=word_collision",
-      "+test=short_reset"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -192,6 +192,9 @@ class Netlist:
     def bit_name(self, bit):
         return self.names.get(bit, (f"net {bit}", False))[0]
 
+    def clock_name(self, record):
+        return ",".join(sorted(self.bit_name(bit) for bit in record["clock"])) or "no clock"
+
     def add_storage(self, cell_name, connections, roles, output_ports):
         self.storage_count += 1
         output = [bit for port in output_ports for bit in connections.get(port, [])
@@ -200,7 +203,9 @@ class Netlist:
             (self.bit_name(output[0]) if output else cell_name)
         asynchronous = frozenset(bit for port, role in roles.items() if role == "async"
                                  for bit in connections.get(port, []) if isinstance(bit, int))
-        record = {"label": label, "async": asynchronous, "output": output}
+        clock = frozenset(bit for port, role in roles.items() if role == "clock"
+                          for bit in connections.get(port, []) if isinstance(bit, int))
+        record = {"label": label, "async": asynchronous, "clock": clock, "output": output}
         for port, role in roles.items():
             for bit in connections.get(port, []):
                 if isinstance(bit, int):
@@ -237,13 +242,18 @@ def reach(netlist, source):
                 direct = role == "data" and pin == "D" and level == 0
                 if role == "async":
                     continue
-                # First stage of a retiming or synchronizing register
-                if direct and not record["async"]:
+
+                # First stage of a retiming or synchronizing register, or the
+                # next stage of the same reset synchronizer, on the
+                # synchronizer's own clock
+                allowed = direct and (not record["async"] or record["async"] & source["async"])
+                if allowed and record["clock"] == source["clock"]:
                     continue
-                # Next stage of the same reset synchronizer
-                if direct and record["async"] & source["async"]:
-                    continue
-                key = (strip_index(label), f"{role} pin {pin}")
+                if allowed:
+                    key = (strip_index(label), f"{role} pin {pin} clocked by "
+                           f"{netlist.clock_name(record)}, not {netlist.clock_name(source)}")
+                else:
+                    key = (strip_index(label), f"{role} pin {pin}")
             else:
                 key = (f"{label} ({role})", f"pin {strip_index(pin)}")
             violations[key][0] += 1

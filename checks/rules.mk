@@ -54,6 +54,7 @@ check-bad-reset_paths:
 	fi; \
 	grep '^CHECK ' $$log; echo "reset_paths passed its clean case, as expected"
 	$(call expect_failure,reset_paths,RESET_PATHS_CASE=$(CHECK_CASES)/reset_paths_enable_gate.sv,^VIOLATION u_stage2 -> count enable pin E)
+	$(call expect_failure,reset_paths,RESET_PATHS_CASE=$(CHECK_CASES)/reset_paths_other_clock.sv,^VIOLATION u_stage2 -> retimed_n data pin D clocked by other_clk. not clk)
 
 check-bad-slvt_share:
 	$(call expect_failure,slvt_share,SLVT_CASE=$(CHECK_CASES)/slvt_swap.tcl,^CHECK slvt_share FAIL gemv_partition=(3[3-9]|[4-9][0-9]))

@@ -96,12 +96,16 @@ clear to the uses below, and prints every other end that its output reaches.
 * The asynchronous set or clear of another such flip-flop, through any logic (the
   ingress synchronizer is held by the core's).
 * The data input of a flip-flop without asynchronous set or clear, driven directly
-  by the synchronizer output with no logic between. This is the first stage of a
-  retiming or synchronizing register.
+  by the synchronizer output with no logic between, and clocked by the
+  synchronizer's own clock net. This is the first stage of a retiming or
+  synchronizing register.
 * The data input of the next stage of the same synchronizer, driven directly, whose
-  set or clear is on the same net.
+  set or clear is on the same net and whose clock is the same net.
 
-Any other flip-flop input, any input of a clock gate, SRAM or black-box module, and
+A retiming register on another clock samples the synchronizer's output
+asynchronously, so it can go metastable and hands the reset to a domain that the
+synchronizer was not built for. It is printed with both clock nets. Any other
+flip-flop input, any input of a clock gate, SRAM or black-box module, and
 any output port is a violation. Yosys reads the RTL with the partitions, flattens it
 and maps it to single-bit gates and flip-flops, like the latency check. Kit cells and
 SRAMs stay black boxes, and ``checks/reset_paths.py`` takes the pins of the kit's
@@ -175,6 +179,10 @@ Check                Case                                Seen
 ``reset_paths``      ``reset_paths_enable_gate.sv``, a   ``count`` enable reached through one
                      synchronizer whose output gates     gate, 1 violation
                      the enable of an unreset counter
+``reset_paths``      ``reset_paths_other_clock.sv``, a   ``retimed_n`` data pin clocked by
+                     synchronizer on ``clk`` whose       ``other_clk``, not ``clk``, 1
+                     retiming register is clocked by     violation
+                     ``other_clk``
 ``slvt_share``       ``slvt_swap.tcl`` moves two cells   42.8% in the partition, 45.0% at
                      in five to SLVT                     the top
 ``floorplan_sizes``  ``floorplan_sizes_faults.tcl``      Column channel 15.8 um
@@ -188,9 +196,13 @@ Check                Case                                Seen
 ===================  ==================================  =====================================
 
 The target ``check-bad-reset_paths`` first runs the clean case
-``reset_paths_retimed.sv``, which must pass. It has a synchronizer of inferred
+``reset_paths_retimed.sv``, which must pass, and then both fault cases, each of which
+must fail on its own violation. The clean case has a synchronizer of inferred
 asynchronous-clear flip-flops whose output is used only through a retiming register
-and to hold a second synchronizer of kit cells, and it passes with no violation.
+on the same clock and to hold a second synchronizer of kit cells on a second clock,
+and it passes with no violation. On the RTL of commit ``19d810b`` the check passes
+with no violation over its four synchronizer flip-flops, and ``make
+check-reset_paths check-bad-reset_paths`` passes.
 
 On the RTL of commit ``a0189db``, in which the top's control registers took their
 domain's synchronizer output as a synchronous reset and every ready port was gated

@@ -287,18 +287,18 @@ Pin change                 Domain   Last edge that can     Logic in reset   Logi
 The core domain includes the partitions. They enter reset three edges after the
 top, while ``weightN_ready`` is already low, and leave it at the same edge as the
 top. The ingress domain also follows the core domain's reset. It counts the edges
-of its table rows from the core domain's second edge after ``core_rst_n`` falls and
-from its twelfth edge after ``core_rst_n`` rises, or from its own pin, whichever
-comes later.
+of its table rows from the earlier of its own pin's fall and the core domain's
+second edge after ``core_rst_n`` falls, and from the later of its own pin's rise and
+the core domain's twelfth edge after ``core_rst_n`` rises.
 
 Every ready output and ``result_valid`` is low from the edge after the last one
 that can complete a transfer until its domain runs again, and a ready output rises
 only when the logic behind it can take a beat. A transfer completed before the
 reset took effect belongs to the traffic before the reset and is discarded, and so
 is a result beat that leaves at such an edge. A source restarts its stream after a
-reset from its port's ready output alone. It presents its first beat no earlier than
-the edge at which ready is low, which follows from the table for a pulse of any
-length, and never counts cycles from the pin's rise. ``weightN_ready`` in particular
+reset from its port's ready output alone. It presents its first beat of the new
+stream no earlier than the table's first edge in reset, which follows for a pulse of
+any length, and never counts cycles from the pin's rise. ``weightN_ready`` in particular
 stays low until every unit, the partitions included, has left reset and partition N
 has started a layer.
 

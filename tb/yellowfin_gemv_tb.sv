@@ -97,6 +97,7 @@ module yellowfin_gemv_tb;
   localparam real INGRESS_PERIOD_NS = 1.25;
   localparam real QUIET_NS          = 0.15;
   localparam int  WATCHDOG_CYCLES   = 20000;
+  localparam real TEST_LIMIT_NS     = 200000.0;
   localparam int  MAX_PRINTED       = 20;
 
   real          core_period_ns = 0.9434;
@@ -173,11 +174,14 @@ module yellowfin_gemv_tb;
   // Bench state
   // ==========================================================================
 
+  string        test_list         = "workload";
   string        test_name         = "workload";
   int           seed              = 1;
   int           errors            = 0;
+  int           tests_failed      = 0;
   bit           checks_armed      = 1'b0;
   bit           finished          = 1'b0;
+  realtime      test_start        = 0.0;
 
   longint       core_cycle        = 0;
   longint       ingress_cycle     = 0;
@@ -185,8 +189,6 @@ module yellowfin_gemv_tb;
   realtime      last_core_edge    = 0.0;
   realtime      last_core_step    = 0.0;
   realtime      last_ingress_edge = 0.0;
-  int           core_release      = 0;
-  int           ingress_release   = 0;
 
   random_stream stimulus;
   random_stream ingress_random;
@@ -226,7 +228,6 @@ module yellowfin_gemv_tb;
   realtime      error_due         = 0.0;
   bit           error_seen        = 1'b0;
   bit           busy_checks       = 1'b1;
-  bit           strict_resets     = 1'b0;
   bit           result_waiting    = 1'b0;
   logic [255:0] result_held       = '0;
   logic         result_last_held  = 1'b0;
@@ -246,13 +247,16 @@ module yellowfin_gemv_tb;
   // weight beats taken on each port since the last core reset
   int           port_beats [4]    = '{0, 0, 0, 0};
 
-  // After a core reset with restart_by_ready set, a port counts beats only
-  // once it has seen its ready low at an edge. A beat taken before then was
-  // taken before the reset took effect, and is offered again.
-  bit           restart_by_ready    = 1'b0;
-  bit           ingress_seen_low    = 1'b1;
-  bit           weight_seen_low [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
-  int           offered_again       = 0;
+  // Streams from before a reset, which the sources keep presenting until the
+  // reset takes effect, and first beats to offer once it has
+  logic [256:0] old_ingress_beats [$];
+  int           old_ingress_kinds [$];
+  gemv_layer    old_weight_queue [4][$];
+  int           old_weight_index [4]  = '{0, 0, 0, 0};
+  bit           ingress_offer_due     = 1'b0;
+  bit           weight_offer_due [4]  = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int           old_beats             = 0;
+  int           old_results           = 0;
 
   // ==========================================================================
   // Reporting
@@ -265,13 +269,26 @@ module yellowfin_gemv_tb;
     end
   endfunction
 
-  task automatic finish_test();
+  // One verdict line for each test of the list
+  function automatic void report_test();
+    if (old_beats != 0 || old_results != 0) begin
+      $display("%s: %0d beats taken and %0d result beats returned before a reset took effect",
+               test_name, old_beats, old_results);
+    end
     if (errors == 0) begin
-      $display("test %s: %0d layers, %0d result beats checked", test_name, layers_checked,
+      $display("TEST %s PASS: %0d layers, %0d result beats checked", test_name, layers_checked,
                beats_checked);
+    end else begin
+      tests_failed++;
+      $display("TEST %s FAIL: %0d errors, %0d layers checked", test_name, errors,
+               layers_checked);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (tests_failed == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("test %s: %0d errors, %0d layers checked", test_name, errors, layers_checked);
       $display("BENCH FAIL");
     end
     finished = 1'b1;
@@ -282,14 +299,39 @@ module yellowfin_gemv_tb;
   // Reset tracking
   // ==========================================================================
 
-  // A domain counts as in reset until the second edge after its pins rise,
-  // where its synchronizer releases.
+  // Edges of the reset table, counted in each domain's own clock from the
+  // change of its reset input
+  localparam int     CORE_LAST_TRANSFER    = 2;
+  localparam int     CORE_RUNS             = 13;
+  localparam int     INGRESS_LAST_TRANSFER = 1;
+  localparam int     INGRESS_RUNS          = 4;
+  localparam int     INGRESS_CLEARING      = 16;
+  localparam longint NEVER                 = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Edges are numbered from the start of the run, so between two edges the
+  // last one taken is core_cycle, and at a rising edge it is core_cycle + 1.
+  // A domain is in reset at edges reset_from to reset_until. Transfers up to
+  // old_until belong to the traffic before the reset.
+  longint       core_reset_from     = 0;
+  longint       core_reset_until    = -1;
+  longint       core_old_until      = -1;
+  bit           core_discard_due    = 1'b0;
+  longint       ingress_reset_from  = 0;
+  longint       ingress_reset_until = -1;
+  longint       ingress_old_until   = -1;
+  bit           ingress_alone       = 1'b0;
+  longint       ingress_ready_due   = -1;
+
+  // The core domain's held reset, which also resets the ingress domain. It
+  // falls at the core's last transfer edge and rises at its last edge in reset.
+  bit           core_held_n         = 1'b1;
+
   function automatic bit core_in_reset();
-    return !core_rst_n || core_release < 2;
+    return core_cycle + 1 >= core_reset_from && core_cycle + 1 <= core_reset_until;
   endfunction
 
   function automatic bit ingress_in_reset();
-    return !core_rst_n || !ingress_rst_n || ingress_release < 2;
+    return ingress_cycle + 1 >= ingress_reset_from && ingress_cycle + 1 <= ingress_reset_until;
   endfunction
 
   always @(posedge core_clk) begin
@@ -305,26 +347,162 @@ module yellowfin_gemv_tb;
     ingress_cycle <= ingress_cycle + 1;
   end
 
-  // The release counts restart at the falling pin, so that a pulse that
-  // ends between two edges still counts as a reset.
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_release <= 0;
-    end else if (core_release < 1000) begin
-      core_release <= core_release + 1;
-    end
-  end
+  // Pin changes
 
-  always @(posedge ingress_clk or negedge core_rst_n or negedge ingress_rst_n) begin
-    if (!core_rst_n || !ingress_rst_n) begin
-      ingress_release <= 0;
-    end else if (ingress_release < 1000) begin
-      ingress_release <= ingress_release + 1;
+  function automatic void set_core_reset(input bit level);
+    if (!level && core_rst_n) begin
+      core_reset_fell();
+    end else if (level && !core_rst_n && core_reset_until == NEVER) begin
+      core_reset_until = core_cycle + CORE_RUNS - 1;
     end
-  end
+    core_rst_n = level;
+  endfunction
 
-  // Reset pins and flushes move only at a point clear of every rising edge, so
-  // that no transfer is in doubt.
+  function automatic void set_ingress_reset(input bit level);
+    if (!level && ingress_rst_n) begin
+      if (core_held_n) begin
+        keep_ingress_stream();
+        ingress_alone = core_rst_n && core_reset_until < core_cycle + 1;
+        ingress_input_fell();
+      end else begin
+        drop_ingress_stream();
+      end
+      vector_open = 1'b0;
+    end else if (level && !ingress_rst_n && core_held_n) begin
+      ingress_input_rose();
+    end
+    ingress_rst_n = level;
+  endfunction
+
+  // A new window when the last one has ended, so that the edges before it
+  // still complete transfers. Otherwise the domain is still in reset, or its
+  // old traffic still runs, and only the streams queued since are dropped.
+  function automatic void core_reset_fell();
+    if (core_reset_until < core_cycle + CORE_LAST_TRANSFER) begin
+      core_reset_from = core_cycle + CORE_LAST_TRANSFER + 1;
+      core_old_until  = core_cycle + CORE_LAST_TRANSFER;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        old_weight_queue[p] = weight_queue[p];
+        old_weight_index[p] = weight_index[p];
+      end
+    end
+    core_reset_until = NEVER;
+    core_discard_due = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      weight_queue[p].delete();
+      weight_index[p]     = 0;
+      weight_pause[p]     = 0;
+      port_beats[p]       = 0;
+      weight_offer_due[p] = 1'b0;
+    end
+
+    // The ingress domain follows at the held reset's fall.
+    if (ingress_rst_n && core_held_n) begin
+      keep_ingress_stream();
+      ingress_old_until = NEVER;
+    end else begin
+      drop_ingress_stream();
+    end
+    ingress_alone = 1'b0;
+    vector_open   = 1'b0;
+  endfunction
+
+  // While the domain is still in reset, the source restarts at its next
+  // edge, at which ready is low.
+  function automatic void ingress_input_fell();
+    if (ingress_reset_until < ingress_cycle + INGRESS_LAST_TRANSFER) begin
+      ingress_reset_from = ingress_cycle + INGRESS_LAST_TRANSFER + 1;
+      ingress_old_until  = ingress_cycle + INGRESS_LAST_TRANSFER;
+    end else begin
+      ingress_old_until  = ingress_cycle + 1;
+    end
+    ingress_reset_until = NEVER;
+  endfunction
+
+  function automatic void ingress_input_rose();
+    if (ingress_reset_until == NEVER) begin
+      ingress_reset_until = ingress_cycle + INGRESS_RUNS - 1;
+    end
+  endfunction
+
+  // Moves the ingress stream aside for its old traffic, unless old traffic
+  // already runs, in which case the stream queued since is dropped
+  function automatic void keep_ingress_stream();
+    if (ingress_old_until > ingress_cycle) begin
+      drop_ingress_stream();
+      return;
+    end
+    old_ingress_beats = ingress_beats;
+    old_ingress_kinds = ingress_kinds;
+    drop_ingress_stream();
+  endfunction
+
+  function automatic void drop_ingress_stream();
+    ingress_beats.delete();
+    ingress_kinds.delete();
+    ingress_layers.delete();
+    ingress_prequeued.delete();
+    ingress_offer_due = 1'b0;
+  endfunction
+
+  // Called at a core edge: the held reset, and the ingress domain with it
+  function automatic void update_core_held();
+    bit held_n;
+
+    held_n = !(core_cycle + 1 >= core_reset_from - 1 && core_cycle + 1 < core_reset_until);
+    if (held_n == core_held_n) begin
+      return;
+    end
+    core_held_n = held_n;
+    if (ingress_rst_n && !held_n) begin
+      ingress_input_fell();
+    end else if (ingress_rst_n) begin
+      ingress_input_rose();
+    end
+  endfunction
+
+  // The restart of a source: the old stream is dropped, and the new one's
+  // first beat is offered at the first edge at which the domain is in reset
+  function automatic void restart_ingress();
+    ingress_old_until = ingress_cycle;
+    old_ingress_beats.delete();
+    old_ingress_kinds.delete();
+    if (ingress_beats.size() != 0 &&
+        (ingress_offer_due || (!ingress_hold && !ingress_random.chance(ingress_gap)))) begin
+      ingress_valid  <= 1'b1;
+      ingress_config <= ingress_beats[0][256];
+      ingress_data   <= ingress_beats[0][255:0];
+    end else begin
+      ingress_valid  <= 1'b0;
+    end
+    ingress_offer_due = 1'b0;
+  endfunction
+
+  function automatic void restart_weights(input int p);
+    old_weight_queue[p].delete();
+    old_weight_index[p] = 0;
+    if (weight_queue[p].size() != 0 &&
+        (weight_offer_due[p] || (!weight_hold && !weight_random[p].chance(weight_stall[p])))) begin
+      weight_valid[p] <= 1'b1;
+      weight_data[p]  <= weight_queue[p][0].weight_beat(p, weight_index[p]);
+    end else begin
+      weight_valid[p] <= 1'b0;
+    end
+    weight_offer_due[p] = 1'b0;
+  endfunction
+
+  // Everything in flight is discarded once a core reset takes effect.
+  function automatic void discard_results();
+    result_queue.delete();
+    result_row       = 0;
+    result_waiting   = 1'b0;
+    error_expected   = 1'b0;
+    error_seen       = 1'b0;
+    core_discard_due = 1'b0;
+  endfunction
+
+  // Reset pins move only at a point clear of every rising edge, so that no
+  // transfer is in doubt.
   task automatic wait_quiet_point();
     forever begin
       if ($realtime - last_core_edge >= QUIET_NS &&
@@ -401,84 +579,72 @@ module yellowfin_gemv_tb;
     end
   endtask
 
-  // Everything in flight is discarded by a core reset, and the sources are
-  // reset with it.
-  task automatic discard_all();
-    ingress_beats.delete();
-    ingress_kinds.delete();
-    ingress_layers.delete();
-    ingress_prequeued.delete();
-    ingress_valid  <= 1'b0;
-    vector_open    = 1'b0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      weight_queue[p].delete();
-      weight_index[p]    = 0;
-      weight_pause[p]    = 0;
-      port_beats[p]      = 0;
-      weight_seen_low[p] = !restart_by_ready;
-    end
-    ingress_seen_low = !restart_by_ready;
-    weight_valid   <= '0;
-    result_queue.delete();
-    result_row     = 0;
-    result_waiting = 1'b0;
-    error_expected = 1'b0;
-    error_seen     = 1'b0;
-  endtask
-
-  task automatic flush_ingress();
-    ingress_beats.delete();
-    ingress_kinds.delete();
-    ingress_layers.delete();
-    ingress_prequeued.delete();
-    ingress_valid <= 1'b0;
-    vector_open   = 1'b0;
-  endtask
-
   // ==========================================================================
   // Ingress source
   // ==========================================================================
 
+  // Until a reset takes effect, the source keeps offering its old stream, and
+  // the beats then taken are discarded with the rest of that traffic. An
+  // ingress reset alone drops only what the core has not read, so an old beat
+  // that ends a vector or is dropped by the checks would leave the outcome
+  // open, and a test must not reset there.
   always @(posedge ingress_clk) begin
-    if (ingress_valid && ingress_ready && !ingress_seen_low) begin
-      offered_again++;
-    end else if (ingress_valid && ingress_ready) begin
-      last_progress = core_cycle;
-      beats_accepted++;
+    automatic bit old = ingress_cycle + 1 <= ingress_old_until;
+
+    if (ingress_valid && ingress_ready) begin
       if (ingress_in_reset()) begin
         fail("ingress beat accepted while the ingress domain is in reset");
       end
-      case (ingress_kinds[0])
-        BEAT_CONFIG: begin
-          vector_open = 1'b1;
+      if (old) begin
+        old_beats++;
+        if (ingress_alone && old_ingress_kinds.size() != 0 &&
+            old_ingress_kinds[0] inside {BEAT_LAST, BEAT_DROPPED}) begin
+          fail("ingress reset landed on a beat whose outcome the test cannot know");
         end
-        BEAT_LAST: begin
-          vector_open = 1'b0;
-          result_queue.push_back(ingress_layers[0]);
-          if (!ingress_prequeued[0]) begin
-            queue_weights(ingress_layers[0]);
+        void'(old_ingress_beats.pop_front());
+        void'(old_ingress_kinds.pop_front());
+      end else begin
+        last_progress = core_cycle;
+        beats_accepted++;
+        case (ingress_kinds[0])
+          BEAT_CONFIG: begin
+            vector_open = 1'b1;
           end
-        end
-        BEAT_DROPPED: begin
-          if (!error_expected) begin
-            error_due = $realtime + 8.5 * core_period_ns;
+          BEAT_LAST: begin
+            vector_open = 1'b0;
+            result_queue.push_back(ingress_layers[0]);
+            if (!ingress_prequeued[0]) begin
+              queue_weights(ingress_layers[0]);
+            end
           end
-          error_expected = 1'b1;
-        end
-        default: begin
-        end
-      endcase
-      void'(ingress_beats.pop_front());
-      void'(ingress_kinds.pop_front());
-      void'(ingress_layers.pop_front());
-      void'(ingress_prequeued.pop_front());
+          BEAT_DROPPED: begin
+            if (!error_expected) begin
+              error_due = $realtime + 8.5 * core_period_ns;
+            end
+            error_expected = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+        void'(ingress_beats.pop_front());
+        void'(ingress_kinds.pop_front());
+        void'(ingress_layers.pop_front());
+        void'(ingress_prequeued.pop_front());
+      end
       ingress_valid <= 1'b0;
     end
-    if (!ingress_ready) begin
-      ingress_seen_low = 1'b1;
-    end
 
-    if (!ingress_valid || ingress_ready) begin
+    if (old && ingress_cycle + 1 == ingress_old_until) begin
+      restart_ingress();
+    end else if (old && (!ingress_valid || ingress_ready)) begin
+      if (old_ingress_beats.size() != 0) begin
+        ingress_valid  <= 1'b1;
+        ingress_config <= old_ingress_beats[0][256];
+        ingress_data   <= old_ingress_beats[0][255:0];
+      end else begin
+        ingress_valid  <= 1'b0;
+      end
+    end else if (!ingress_valid || ingress_ready) begin
       if (ingress_beats.size() != 0 && !ingress_hold && !ingress_random.chance(ingress_gap)) begin
         ingress_valid  <= 1'b1;
         ingress_config <= ingress_beats[0][256];
@@ -490,9 +656,11 @@ module yellowfin_gemv_tb;
   end
 
   // Puts the next beat on the port between edges, so that it is offered at
-  // the very next edge
+  // the very next edge, or at the restart while old traffic still runs
   task automatic offer_ingress_now();
-    if (ingress_beats.size() != 0) begin
+    if (ingress_old_until > ingress_cycle) begin
+      ingress_offer_due = 1'b1;
+    end else if (ingress_beats.size() != 0) begin
       ingress_valid  <= 1'b1;
       ingress_config <= ingress_beats[0][256];
       ingress_data   <= ingress_beats[0][255:0];
@@ -510,9 +678,21 @@ module yellowfin_gemv_tb;
   end
 
   always @(posedge core_clk) begin
+    automatic bit old = core_cycle + 1 <= core_old_until;
+
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (weight_valid[p] && weight_ready[p] && !weight_seen_low[p]) begin
-        offered_again++;
+      if (weight_valid[p] && weight_ready[p] && old) begin
+        old_beats++;
+        if (old_weight_queue[p].size() == 0) begin
+          fail($sformatf("weight port %0d accepted a beat that was not offered", p));
+        end else begin
+          old_weight_index[p]++;
+          if (old_weight_index[p] == old_weight_queue[p][0].weight_beats()) begin
+            void'(old_weight_queue[p].pop_front());
+            old_weight_index[p] = 0;
+          end
+        end
+        weight_valid[p] <= 1'b0;
       end else if (weight_valid[p] && weight_ready[p]) begin
         last_progress = core_cycle;
         if (weight_queue[p].size() == 0) begin
@@ -538,11 +718,17 @@ module yellowfin_gemv_tb;
         end
         weight_valid[p] <= 1'b0;
       end
-      if (!weight_ready[p]) begin
-        weight_seen_low[p] = 1'b1;
-      end
 
-      if (!weight_valid[p] || weight_ready[p]) begin
+      if (old && core_cycle + 1 == core_old_until) begin
+        restart_weights(p);
+      end else if (old && (!weight_valid[p] || weight_ready[p])) begin
+        if (old_weight_queue[p].size() != 0) begin
+          weight_valid[p] <= 1'b1;
+          weight_data[p]  <= old_weight_queue[p][0].weight_beat(p, old_weight_index[p]);
+        end else begin
+          weight_valid[p] <= 1'b0;
+        end
+      end else if (!weight_valid[p] || weight_ready[p]) begin
         if (weight_pause[p] > 0) begin
           weight_pause[p]--;
           weight_valid[p] <= 1'b0;
@@ -559,7 +745,9 @@ module yellowfin_gemv_tb;
 
   task automatic offer_weights_now();
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (weight_queue[p].size() != 0) begin
+      if (core_old_until > core_cycle) begin
+        weight_offer_due[p] = 1'b1;
+      end else if (weight_queue[p].size() != 0) begin
         weight_valid[p] <= 1'b1;
         weight_data[p]  <= weight_queue[p][0].weight_beat(p, weight_index[p]);
       end
@@ -618,25 +806,33 @@ module yellowfin_gemv_tb;
   // ==========================================================================
 
   always @(posedge core_clk) begin
-    automatic bit idle = result_queue.size() == 0 && !vector_open;
+    automatic bit idle     = result_queue.size() == 0 && !vector_open;
+    automatic bit released = core_cycle + 1 > core_reset_until;
 
-    // handshakes in reset
-    if (checks_armed && core_in_reset()) begin
+    // handshakes in reset, which also arms the checks at power-up
+    if (core_in_reset()) begin
+      checks_armed = 1'b1;
       if (weight_ready != 4'd0) begin
         fail($sformatf("weight ready %b while the core domain is in reset", weight_ready));
       end
       if (result_valid) begin
         fail("result_valid while the core domain is in reset");
       end
-    end
-    if (checks_armed && strict_resets && (!ingress_rst_n || !core_rst_n)) begin
-      if (weight_ready != 4'd0 || result_valid) begin
-        fail("weight ready or result_valid while a reset pin is low");
+      if (core_discard_due) begin
+        discard_results();
       end
+      result_waiting = 1'b0;
     end
 
+    // the first edge at which the domain runs
+    if (core_cycle + 1 == core_reset_until + 1 && (status_busy || status_error)) begin
+      fail($sformatf("status busy %b error %b when the core domain leaves reset", status_busy,
+                     status_error));
+    end
+    update_core_held();
+
     if (checks_armed && !core_in_reset()) begin
-      // results
+      // results, including those that leave before a reset takes effect
       if (result_waiting) begin
         if (!result_valid || result_data !== result_held || result_last !== result_last_held) begin
           fail("result beat changed or withdrawn before its transfer");
@@ -646,6 +842,9 @@ module yellowfin_gemv_tb;
 
       if (result_valid && result_ready) begin
         last_progress = core_cycle;
+        if (core_cycle + 1 <= core_old_until) begin
+          old_results++;
+        end
         if (result_queue.size() == 0) begin
           fail($sformatf("unexpected result beat %h", result_data));
         end else begin
@@ -663,8 +862,10 @@ module yellowfin_gemv_tb;
           fail($sformatf("weight%0d_ready with no layer loaded", p));
         end
       end
+    end
 
-      // status_busy
+    // status outputs, from the release on
+    if (checks_armed && released) begin
       if (busy_checks) begin
         if ((weight_ready != 4'd0 || result_valid) && !status_busy) begin
           fail("status_busy low while weights are taken or a result is offered");
@@ -674,7 +875,6 @@ module yellowfin_gemv_tb;
         end
       end
 
-      // status_error
       if (status_error) begin
         error_seen = 1'b1;
         if (!error_expected) begin
@@ -727,10 +927,17 @@ module yellowfin_gemv_tb;
     end
   endtask
 
-  // ingress ready in reset
+  // ingress ready in reset, and its return after an ingress reset alone
   always @(posedge ingress_clk) begin
-    if (checks_armed && ingress_in_reset() && ingress_ready) begin
+    if (ingress_in_reset() && ingress_ready) begin
       fail("ingress_ready while the ingress domain is in reset");
+    end
+    if (ingress_ready_due >= 0 && ingress_ready) begin
+      ingress_ready_due = -1;
+    end else if (ingress_ready_due >= 0 && ingress_cycle + 1 >= ingress_ready_due) begin
+      fail($sformatf("ingress_ready not back within %0d ingress cycles of the release",
+                     INGRESS_CLEARING));
+      ingress_ready_due = -1;
     end
   end
 
@@ -740,7 +947,8 @@ module yellowfin_gemv_tb;
         core_cycle - last_progress > WATCHDOG_CYCLES) begin
       fail($sformatf("watchdog: no transfer for %0d core cycles, %0d layers awaiting results",
                      WATCHDOG_CYCLES, result_queue.size()));
-      finish_test();
+      report_test();
+      finish_run();
     end
   end
 
@@ -748,38 +956,28 @@ module yellowfin_gemv_tb;
   // Resets
   // ==========================================================================
 
+  // Both pins, at the start of every test
   task automatic power_on_reset();
-    #1.0;
-    core_rst_n    = 1'b0;
-    ingress_rst_n = 1'b0;
-    @(posedge core_clk);
-    checks_armed  = 1'b1;
+    if ($realtime < 1.0) begin
+      #(1.0 - $realtime);
+    end else begin
+      wait_quiet_point();
+    end
+    set_core_reset(1'b0);
+    set_ingress_reset(1'b0);
     wait_core_cycles(12);
     wait_quiet_point();
-    core_rst_n    = 1'b1;
-    ingress_rst_n = 1'b1;
+    set_core_reset(1'b1);
+    set_ingress_reset(1'b1);
     wait_ingress_cycles(4);
-  endtask
-
-  // After a core release the engine must be idle and clear
-  task automatic check_after_core_release();
-    @(posedge core_clk);
-    @(posedge core_clk);
-    @(posedge core_clk);
-    #0.01;
-    if (status_busy || status_error) begin
-      fail($sformatf("status busy %b error %b after core reset release", status_busy,
-                     status_error));
-    end
   endtask
 
   task automatic pulse_core_reset(input real width_ns);
     wait_quiet_point();
-    core_rst_n = 1'b0;
-    discard_all();
+    set_core_reset(1'b0);
     #(width_ns);
     wait_quiet_point();
-    core_rst_n = 1'b1;
+    set_core_reset(1'b1);
   endtask
 
   // Distance from a coming time to the nearest rising edge of either clock,
@@ -803,9 +1001,9 @@ module yellowfin_gemv_tb;
     return distance;
   endfunction
 
-  // A pulse of exactly the given width whose two ends are both clear of
+  // A point from which a pulse of the given width has both ends clear of
   // every rising edge
-  task automatic pulse_core_reset_exact(input real width_ns);
+  task automatic wait_clear_pulse(input real width_ns);
     forever begin
       wait_quiet_point();
       if (edge_distance($realtime + width_ns) >= QUIET_NS) begin
@@ -813,10 +1011,13 @@ module yellowfin_gemv_tb;
       end
       #0.05;
     end
-    core_rst_n = 1'b0;
-    discard_all();
+  endtask
+
+  task automatic pulse_core_reset_exact(input real width_ns);
+    wait_clear_pulse(width_ns);
+    set_core_reset(1'b0);
     #(width_ns);
-    core_rst_n = 1'b1;
+    set_core_reset(1'b1);
   endtask
 
   // ==========================================================================
@@ -962,14 +1163,13 @@ module yellowfin_gemv_tb;
       @(negedge ingress_clk);
     end
     wait_quiet_point();
-    ingress_rst_n = 1'b0;
-    flush_ingress();
-    busy_checks   = 1'b0;
+    set_ingress_reset(1'b0);
+    busy_checks = 1'b0;
     wait_ingress_cycles(4);
     ingress_hold = 1'b1;
     send_layer(random_layer(64, 2048, 3));
     wait_quiet_point();
-    ingress_rst_n = 1'b1;
+    set_ingress_reset(1'b1);
     wait_ingress_ready_after_release();
     ingress_hold = 1'b0;
     wait_done();
@@ -985,14 +1185,13 @@ module yellowfin_gemv_tb;
       @(negedge core_clk);
     end
     wait_quiet_point();
-    ingress_rst_n = 1'b0;
+    set_ingress_reset(1'b0);
     if (weight_queue[0][0] != running || weight_index[0] > running.weight_beats() - 100) begin
       fail("mid-layer ingress reset came too late for the case it tests");
     end
 
     // The waiting layer is still unread in the crossing, whether or not its
     // vector had completed on the port.
-    flush_ingress();
     if (result_queue[result_queue.size() - 1] == waiting) begin
       void'(result_queue.pop_back());
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -1003,48 +1202,34 @@ module yellowfin_gemv_tb;
     ingress_hold = 1'b1;
     send_layer(random_layer(16, 128, 3));
     wait_quiet_point();
-    ingress_rst_n = 1'b1;
+    set_ingress_reset(1'b1);
     wait_ingress_ready_after_release();
     ingress_hold = 1'b0;
     wait_done();
 
     // idle, a pulse shorter than a cycle
-    wait_quiet_point();
-    ingress_rst_n = 1'b0;
+    wait_clear_pulse(0.3);
+    set_ingress_reset(1'b0);
     #0.3;
     ingress_hold = 1'b1;
     send_layer(random_layer(32, 256, 2));
-    ingress_rst_n = 1'b1;
+    set_ingress_reset(1'b1);
     wait_ingress_ready_after_release();
     ingress_hold = 1'b0;
     wait_done();
   endtask
 
-  // Offers the first beat in the first cycle after the release and checks
-  // that ready rises within the clearing time.
+  // Offers the first beat at once and checks that ready rises within the
+  // clearing time after the ingress domain runs again
   task automatic wait_ingress_ready_after_release();
-    int edges;
     offer_ingress_now();
-    edges = 0;
-    while (1) begin
-      @(posedge ingress_clk);
-      #0.01;
-      edges++;
-      if (ingress_ready) begin
-        break;
-      end
-      if (edges > 2 + 16 + 1) begin
-        fail("ingress_ready not back within 16 ingress cycles of the release");
-        break;
-      end
+    ingress_ready_due = ingress_reset_until + 1 + INGRESS_CLEARING;
+    while (ingress_ready_due >= 0) begin
+      @(negedge ingress_clk);
     end
   endtask
 
   task automatic test_core_reset();
-    gemv_layer layer;
-
-    strict_resets = 1'b1;
-
     // long pulse while weights stream, with the next layer queued behind
     send_layer(random_layer(256, 2048, 3));
     send_layer(random_layer(64, 256, 3));
@@ -1087,9 +1272,9 @@ module yellowfin_gemv_tb;
       @(negedge ingress_clk);
     end
     wait_quiet_point();
-    ingress_rst_n = 1'b0;
+    set_ingress_reset(1'b0);
     pulse_core_reset(3 * core_period_ns);
-    ingress_rst_n = 1'b1;
+    set_ingress_reset(1'b1);
     resume_after_core_reset(random_layer(8, 64, 3));
     wait_done();
 
@@ -1099,14 +1284,13 @@ module yellowfin_gemv_tb;
     wait_done();
   endtask
 
-  // Offers a configuration and the layer's weights in the first cycle after
-  // the release
+  // Offers a configuration and the layer's weights as soon as the sources
+  // have restarted, so that they wait at the ports through the release
   task automatic resume_after_core_reset(input gemv_layer layer);
     beats_accepted = 0;
     send_layer(layer, 1'b1);
     offer_ingress_now();
     offer_weights_now();
-    check_after_core_release();
   endtask
 
   task automatic test_word_collision();
@@ -1189,11 +1373,10 @@ module yellowfin_gemv_tb;
     longint    deadline;
     longint    released;
     string     taken;
+    int        old_before;
 
     widths           = '{0.3, 1.5 * core_period_ns, 3.0 * core_period_ns,
                          20.0 * core_period_ns};
-    strict_resets    = 1'b1;
-    restart_by_ready = 1'b1;
 
     // Every width at every point, then pulses shorter than a cycle in
     // mid-stream at further phases of the clocks
@@ -1209,7 +1392,7 @@ module yellowfin_gemv_tb;
       // phase of the pulse against both clocks
       wait_core_cycles(i % 4);
       #(0.09 * (i % 7));
-      offered_again = 0;
+      old_before = old_beats;
       pulse_core_reset_exact(width);
 
       // The same layer again from its first beat on every port
@@ -1227,8 +1410,8 @@ module yellowfin_gemv_tb;
                        limit));
         taken = $sformatf("%0d/%0d/%0d/%0d of %0d", port_beats[0], port_beats[1],
                           port_beats[2], port_beats[3], layer.weight_beats());
-        $display("short_reset pulse %0d: %0.2f ns at %s, %s not done, beats %s, %0d offered again",
-                 i, width, names[point], layer.name, taken, offered_again);
+        $display("short_reset pulse %0d: %0.2f ns at %s, %s not done, beats %s, %0d old beats",
+                 i, width, names[point], layer.name, taken, old_beats - old_before);
         pulse_core_reset(20 * core_period_ns);
         wait_core_cycles(8);
         continue;
@@ -1240,8 +1423,9 @@ module yellowfin_gemv_tb;
                          port_beats[p], layer.weight_beats()));
         end
       end
-      $display("short_reset pulse %0d: %0.2f ns at %s, %s in %0d core cycles, %0d offered again",
-               i, width, names[point], layer.name, core_cycle - released, offered_again);
+      $display("short_reset pulse %0d: %0.2f ns at %s, %s in %0d core cycles, %0d old beats",
+               i, width, names[point], layer.name, core_cycle - released,
+               old_beats - old_before);
     end
   endtask
 
@@ -1379,20 +1563,39 @@ module yellowfin_gemv_tb;
   // Main
   // ==========================================================================
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // Each test starts from a reset of both domains, with the random streams
+  // seeded as if it ran alone.
+  function automatic void start_test(input string name);
+    test_name      = name;
+    test_start     = $realtime;
+    errors         = 0;
+    layers_checked = 0;
+    beats_checked  = 0;
+    old_beats      = 0;
+    old_results    = 0;
+    ingress_gap    = 0;
+    result_stall   = 0;
+    ingress_hold   = 1'b0;
+    weight_hold    = 1'b0;
+    result_hold    = 1'b0;
+    busy_checks    = 1'b1;
+    word_pauses    = 1'b0;
     stimulus       = new(32'(seed));
     ingress_random = new(32'(seed) + 32'd1);
     result_random  = new(32'(seed) + 32'd2);
     for (int p = 0; p < PARTITIONS; p++) begin
+      weight_stall[p]  = 0;
       weight_random[p] = new(32'(seed) + 32'd3 + 32'(p));
     end
+    open_window();
     $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
+  endfunction
 
+  task automatic run_test(input string name);
+    start_test(name);
     power_on_reset();
 
-    case (test_name)
+    case (name)
       "workload":       test_workload();
       "rate":           test_rate();
       "back_to_back":   test_back_to_back();
@@ -1406,7 +1609,7 @@ module yellowfin_gemv_tb;
       "word_collision": test_word_collision();
       "short_reset":    test_short_reset();
       "random":         test_random();
-      default:          fail($sformatf("unknown test %s", test_name));
+      default:          fail($sformatf("unknown test %s", name));
     endcase
 
     // nothing more may come out
@@ -1414,14 +1617,40 @@ module yellowfin_gemv_tb;
     if (result_queue.size() != 0) begin
       fail($sformatf("%0d layers still awaiting results", result_queue.size()));
     end
-    finish_test();
+    report_test();
+  endtask
+
+  // +test= takes one name or several separated by commas, run in order.
+  initial begin
+    string names [$];
+    int    start;
+
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    foreach (names[i]) begin
+      run_test(names[i]);
+    end
+    finish_run();
   end
 
-  // Bounds the run when the design stops responding altogether
+  // Bounds each test when the design stops responding altogether
   initial begin
-    #200000.0;
-    fail("time limit of 200 us reached");
-    finish_test();
+    forever begin
+      #1000.0;
+      if (!finished && $realtime - test_start > TEST_LIMIT_NS) begin
+        fail($sformatf("time limit of %0.0f us reached", TEST_LIMIT_NS / 1000.0));
+        report_test();
+        finish_run();
+      end
+    end
   end
 
 endmodule
