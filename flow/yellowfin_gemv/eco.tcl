@@ -26,6 +26,10 @@ set_routing_layers -signal $min_routing_layer-$grt_max_layer \
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# M6 is the only horizontal layer over the SRAM row, which the data of every
+# SRAM but the westmost crosses, so it is not derated (top run record 05)
+set_global_routing_layer_adjustment M6 0.0
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

@@ -61,9 +61,27 @@ SRAM west of it. Over the north partitions the nets are the south row's block
 data, which the partitions took from a 62 um span at the middle of their north
 edge.
 
+Probe C repeated probe B with M6 not derated, and probe D placed the new RTL
+(b13241e's) with the SRAM row centred and a placement density of 0.72, on the
+partition's early views with its pins three tracks apart, and was routed from the
+placed database:
+
+====================================  ===========  ===========
+Figure (3 congestion iterations)      Probe C      Probe D
+====================================  ===========  ===========
+SRAM row                              east end     centred
+M6 adjustment                         0            0.25
+Total overflow                        12,090       46,068
+Over the SRAM row, horizontal         1,881        17,153
+Over the north partitions, vertical   9,702        9,760
+====================================  ===========  ===========
+
+In probe D the rotation unit's nets still crossed the row.
+
 4. Changes
 ==========
 
+* The SRAM row stands at the east end of the band.
+* M6, the only horizontal layer over the SRAMs, is not derated in the global
+  route and the ECO's incremental route.
 * The partition's shared pins now stand three tracks apart (about 95 um).
-* The SRAM row's place is judged by a further probe (centred, with a denser
-  placement that keeps the rotation unit west of the row) against probe B.
