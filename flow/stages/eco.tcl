@@ -58,7 +58,23 @@ foreach inst [$block getInsts] {
 # endpoints to repair.
 set eco_margin 1
 
+# Routing only the touched nets again left 56 violations in one ECO and 202
+# in the next, which no iteration removed: shorts and end-of-line spacing
+# against the wires that stayed, and spacing at the pins of the tree's
+# double-spaced nets. Every signal wire is therefore removed, and the block
+# is routed again. The guides saved by the detailed route are incomplete on
+# some nets (RSZ-0074 in partition run 08), so the global route is made
+# afresh too, and the repair keeps it up to date.
 remove_fillers
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_margin -repair_tns 100
@@ -96,17 +112,6 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Fill and route
 # ----------------------------------------------------------------------------
-# Routing only the touched nets again left 56 violations in one ECO and 202
-# in the next, which no iteration removed: shorts and end-of-line spacing
-# against the wires that stayed, and spacing at the pins of the tree's
-# double-spaced nets. Every signal wire is therefore removed, and the block
-# is routed again on its global routes, which the repair kept up to date.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 # The rows are filled before the route, as in the global route stage
 set fill_cells {}
 foreach master $fill_masters {
