@@ -232,9 +232,10 @@ Test                       Stimulus and check                                 De
 ==========
 
 The results below are from ``signoff run signoff/yellowfin_gemv.toml --only
-lock,design,bench,coverage -j 4`` on the RTL of commit ``19d810b``, with the present
-bench and SRAM models. The groups lock, design, bench and coverage passed, and the
-twelve runs took 3.5 s of simulation in all. The rates measured are listed below.
+lock,design,bench,coverage,mutants -j 3`` on commit ``89d5350``, whose RTL is that of
+commit ``19d810b``, with the present bench and SRAM models. The groups lock, design,
+bench, coverage and mutants passed, and the twelve runs took 3.2 s of simulation in
+all. The rates measured are listed below.
 
 ==========================  ======================  ==============
 Figure                      Weights per core cycle  Bound
@@ -248,9 +249,10 @@ Figure                      Weights per core cycle  Bound
 
 The runs reach 99.6% of the RTL's lines (531 of 533) and 99.5% of its branches (218
 of 219). The only code not reached is the ``default`` arm of the crossing FIFO's read
-state machine, which no input can reach. In ``core_reset`` the ports took 25 beats,
-and in ``short_reset`` 121 beats and 8 result beats, at the edges before a reset took
-effect, and every layer sent again after those resets was returned correctly.
+state machine, which no input can reach. In ``core_reset`` the ports took 25 beats
+and 1 result beat, and in ``short_reset`` 117 beats and 8 result beats, at the edges
+before a reset took effect, and every layer sent again after those resets was
+returned correctly.
 
 The reset checks were also run with each edge of the reset table moved by one, in
 copies of the bench that are not kept. Moving either domain's last transfer edge one
@@ -261,56 +263,74 @@ rises within several edges of the release (``ingress_ready`` first returns at th
 eighth ingress edge after the domain's last edge in reset). The release edges are
 therefore checked only as far as ``status_busy`` and ``status_error`` show them.
 
-Mutants and gate-level runs were not made on this RTL. An earlier bench, on an
-earlier RTL and with SRAM models that returned the old word on a read that met a
-write, caught 29 of 30 drawn mutants and 18 of 20 in control logic (28 and 16 with
-``--seed 2``), and the survivors are those of section 5. The behaviour of ``status_busy`` after an ingress reset drops a vector whose
-configuration the core had already read is not specified, so that check is off
-during that case.
+The mutant check drew 30 mutants over all modules and 20 more in control logic. The
+runs caught 29 of the 30 and 18 of the 20, against bars of 26 and 14, and the check
+proved three others equivalent. The three survivors are those of section 5. The
+draw of ``--seed 2`` gave 28 of 30 and 16 of 20, and its six survivors have not been
+studied. Gate-level runs were not made on this RTL.
 
-5. Known survivors
-==================
+The ``status_busy`` checks are off from the ingress reset that drops a vector in
+``ingress_reset`` until the layer sent again has been returned, so the fall of
+``status_busy`` that the specification gives for a dropped vector is not checked.
 
-Three mutants of the mutant check survived every run, and no legal stimulus at the
-ports can show them under the interface specification as it stands. They were found
-on the RTL before the reset synchronizers gained their retiming registers, and have
-not been drawn again since. They are listed below with the reason.
+5. Surviving mutants
+====================
 
-==================================================  ========================================
-Mutant                                              Why no port shows it
-==================================================  ========================================
-The ingress ``reset_synchronizer`` with its first   The ingress domain is then released on
-stage clocked on the falling edge                   the first rising edge after its pin
-                                                    rises, when the pin rises in the first
-                                                    half of an ingress cycle. The only
-                                                    effect at the ports is that
-                                                    ``ingress_ready`` returns from the
-                                                    clearing one cycle earlier. The
-                                                    specification bounds the clearing time
-                                                    from above only, so an earlier return is
-                                                    legal.
-The ``step_sequencer`` term that marks a 2-bit      At 2 bits the term marks the input
-beat as used up, stuck off                          register's beat as used up. Ready is
-                                                    formed one edge ahead and is high at
-                                                    every such step except a layer's last,
-                                                    which the last-step term covers, so the
-                                                    register is reloaded either way.
-The ``step_sequencer`` upper-half flag without      Every layer start clears the flag, and
-its reset                                           no step is issued between a reset and
-                                                    the next start, so a value left by a
-                                                    core reset is never used.
-==================================================  ========================================
+Three mutants survived every run. All three lie in the partition's step sequencer,
+and the mutant check left them undecided because its proof over the whole design
+stops after 20 s. No legal stimulus at the ports can show any of them, for the reasons
+given in the following table. The numbers are those of the check's default draw.
 
-The clearing after an ingress reset alone was measured on the RTL over 125 release
-phases with the core domain running. ``ingress_ready`` rose after the ninth rising edge
-of ``ingress_clk`` after the pin rose, or after the tenth in a narrow band of core
-clock phases. With the first synchronizer stage on the falling edge it rose after the
-eighth whenever the pin rose in the first half of the cycle. On the present RTL, with
-the retiming register, ``ingress_ready`` was first high at the eleventh ingress edge
-after the pin rose in each of the three ingress resets of ``ingress_reset``. A lower
-bound on the clearing time in the specification would make this mutant testable.
+==========================================  ==============================================
+Mutant                                      Why no port shows it
+==========================================  ==============================================
+31: the reset of ``take_pending`` lost      After a core reset in mid-layer the flag stays
+(partition 0)                               set, so ``block_ready`` is high from the
+                                            release until the next layer starts, where the
+                                            design holds it low. ``block_ready`` matters
+                                            only while the top offers a block, and the top
+                                            offers none in that time. Its reset clears the
+                                            broadcast flags three edges before the
+                                            partition enters reset, and it reads a layer's
+                                            first block only after the ``layer_start``
+                                            that also starts the partition, so that block
+                                            is offered four cycles after the partition's
+                                            start. The start sets the flag in both designs.
+103: ``~leftover_held`` stuck at 0 in       At 2 bits the term marks the input register's
+``consume`` (partition 1)                   beat as used up by a step that takes its lower
+                                            or upper two halves. The term matters only at
+                                            an edge that does not load the input register,
+                                            that is with its ready register low. Ready is
+                                            formed one edge ahead, and is low at such a
+                                            step only when every remaining half of the
+                                            layer is already held. That step is then the
+                                            layer's last, which the last-step term covers.
+                                            A weight stall changes nothing, because a
+                                            cycle without a beat issues no step.
+109: the reset of ``beat_upper`` lost       The flag selects the halves of the input
+(partition 3)                               register that form a 2-bit step. Every
+                                            ``layer_start`` clears it, and no step is
+                                            issued between a reset and the next start. A
+                                            value left by a reset only changes the codes
+                                            loaded into the lane registers in cycles
+                                            without a step, which carry stale beat data in
+                                            the design too, and the row units write and
+                                            forward the sums of issued steps alone.
+==========================================  ==============================================
 
-The second mutant was run with ``+test=stalls`` and ``+test=random`` at seeds 1 to 40,
-which put 2-bit layers under random stalls on all four weight ports, and every run
-passed. The third is exercised by the 2-bit case of ``+test=core_reset``, which resets
-the engine while the gearbox holds part of a beat.
+Each reason was checked by an unbounded proof (SymbiYosys with ``abc pdr``) of the step
+sequencer against a copy that carries the mutant. Both copies start from zeros, share
+every input and sit behind a model of the partition's input registers. The reset,
+weight and block inputs are free, except that ``layer_start`` comes only while the
+sequencer is idle and the layer's shape changes only with it. For mutant 31 a block is
+also offered only while the sequencer's own ``take_pending`` is set and its start is
+low, which is the top's behaviour given above. Every output of the two copies must be
+equal in every cycle, except ``block_ready`` while no block is offered and
+``beat_upper`` in a cycle without a step. The three proofs passed. The proof of mutant
+109 fails when ``beat_upper`` is compared in every cycle, that of mutant 31 fails
+without its assumption, and the same set-up finds mutant 99, which the runs catch, in
+a trace of seven cycles. The copies and the proof set-up are not kept.
+
+Only the step sequencer was proved. That the top offers no block before a partition's
+start, and that the lane registers reach no output in a cycle without a step, rest on
+reading the RTL.
