@@ -53,10 +53,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The parasitics here are extracted, so the repair fixes what fails and no
-# more: the margins of the earlier stages would send thousands of passing
-# endpoints to repair.
-set eco_margin 1
+# The parasitics here are extracted, so the repair fixes what fails and a
+# little more. The new route moved setup by 15 ps in partition run 08, while
+# the earlier stages' margins would send thousands of passing endpoints to
+# repair.
+set eco_setup_margin 10
+set eco_hold_margin  1
 
 # Routing only the touched nets again left 56 violations in one ECO and 202
 # in the next, which no iteration removed: shorts and end-of-line spacing
@@ -76,11 +78,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 100
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $eco_margin -setup_margin $eco_margin \
+# After a new route the slews came out up to 68% over the limit
+# (partition run 08), so the repair keeps the global route stage's margin.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent $hold_buffer_percent
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that the global routes of the other nets still hold
