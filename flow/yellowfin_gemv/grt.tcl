@@ -34,9 +34,15 @@ foreach {layer adjustment} $layer_adjustments {
 # M6 is the only horizontal layer over the SRAM row, which the data of every
 # SRAM but the westmost crosses, so it is not derated (top run record 05)
 set_global_routing_layer_adjustment M6 0.0
+
+# Over the partitions the router offers 4 of M7's 9 tracks a gcell, for
+# reasons not found, while the detailed router sees all 9. Iterations beyond
+# 15 took two minutes each without ending (top run 06), so the route may end
+# congested there, and the detailed route resolves it.
 global_route \
-  -congestion_iterations  100 \
+  -congestion_iterations  15 \
   -congestion_report_file $build/logs/congestion.rpt \
+  -allow_congestion \
   -verbose
 
 # ----------------------------------------------------------------------------
