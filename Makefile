@@ -90,7 +90,16 @@ $(eval $(call stage,grt,shift_hold.odb,grt.odb,$(SDC) $(GRADE)))
 $(eval $(call stage,drt,grt.odb,routed.odb))
 $(eval $(call stage,eco,routed.odb,eco.odb,$(SDC) $(GRADE) $(BUILD)/routed.slow.spef))
 $(BUILD)/eco.odb.key: $(BUILD)/routed.slow.spef
-$(eval $(call stage,final,eco.odb,final.odb,$(SDC) $(GRADE)))
+
+# A second round on the first round's route
+$(BUILD)/eco2.odb.key: $(BUILD)/eco.odb $(BUILD)/eco.slow.spef FORCE
+	@$(KEY) $@ $(BUILD)/eco.odb $(BUILD)/eco.slow.spef flow/stages/kit.tcl flow/stages/eco.tcl \
+	  flow/$(LEVEL)/settings.tcl $(SDC) $(GRADE)
+
+$(BUILD)/eco2.odb: $(BUILD)/eco2.odb.key
+	ECO_SOURCE=eco ECO_TARGET=eco2 $(OPENROAD) -log $(BUILD)/logs/eco2.log flow/stages/eco.tcl
+
+$(eval $(call stage,final,eco2.odb,final.odb,$(SDC) $(GRADE)))
 
 # ----------------------------------------------------------------------------
 # Parasitics

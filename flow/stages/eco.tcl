@@ -3,11 +3,16 @@
 # Last setup, hold, slew and capacitance fixes on the routed block
 # ----------------------------------------------------------------------------
 
+# The first round repairs the detailed route. The second repairs the first
+# round's own route, which moves the parasitics again.
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "routed"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "eco"}]
+
 set corners {slow fast}
 source flow/stages/kit.tcl
-read_db $build/routed.odb
+read_db $build/$source.odb
 foreach corner $corners {
-  read_spef -corner $corner $build/routed.$corner.spef
+  read_spef -corner $corner $build/$source.$corner.spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $scan_stitched
@@ -39,7 +44,7 @@ report_worst_slack -min
 report_tns
 if {![violations]} {
   puts "Nothing to fix"
-  write_db $build/eco.odb
+  write_db $build/$target.odb
   exit
 }
 
@@ -138,4 +143,4 @@ if {$violations > 0} {
 
 check_placement -verbose
 global_connect
-write_db $build/eco.odb
+write_db $build/$target.odb
