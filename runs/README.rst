@@ -12,7 +12,9 @@ Each run that decided something has a record in the level's folder. The table
 lists them in order. Slacks are at SS with the grade's derates; hold before the
 clock tree is with ideal clocks. A dash means the stage did not produce the
 figure. The partition's records 01 to 06 ran on flow scripts that were committed
-at be84770; hold in the sign-off rows is the shift mode's worst, at SS.
+at be84770; hold in their sign-off rows is the shift mode's worst, at SS, and from
+run 08 on the worst of every mode and corner. The top's record 05 lists its best
+probe, and run 06's setup is the global route's estimate before its repair.
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -27,9 +29,13 @@ gemv_partition/05-eco-route                be84770  ECO (failed)  +5.8      0.0 
 gemv_partition/06-signoff                  be84770  sign-off      +5.8      0.0        -73.2    0         0      11,728 um2 core
 gemv_partition second sign-off             e572a72  sign-off      +5.8      0.0        -73.2    0         0      11,728 um2 core
 gemv_partition/07-leaf-split-eco-route     650da98  ECO, views    -1.5      --         0.4      0         0      11,728 um2 core
+gemv_partition/08-review-fixes             19d810b  sign-off      -13.2     --         11.4     0         0      12,118 um2 core
+gemv_partition/08 run 09                   7fe7b58  sign-off      -11.7     --         13.0     0         0      12,118 um2 core
 yellowfin_gemv/00-first-placement          c118499  placement     +3.8      0.0        9.3      --        --     97,041 um2 die
 yellowfin_gemv/01-clock-trunk              c118499  clock tree    -65.2     -507.0     -175.2   --        --     97,041 um2 die
 yellowfin_gemv/02-ungated-core-placement   851483e  placement     +0.0      0.0        --       --        --     97,454 um2 die
 yellowfin_gemv/03-balanced-clock-tree      851483e  clock tree    -74.3     -16,636    +9.2     --        --     97,454 um2 die
 yellowfin_gemv/04-global-route-overflow    851483e  global route  --        --         --       281,927   --     97,454 um2 die
+yellowfin_gemv/05-global-route-capacity    5bdfdc2  global route  --        --         --       12,090    --     97,454 um2 die
+yellowfin_gemv/06-review-rtl-global-route  a37ed87  global route  -1377.3   --         --       240       --     99,598 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
