@@ -9,50 +9,73 @@ five-SRAM activation buffer, sequencer and result merger, and the hardened parti
 `gemv_partition`, placed four times, each with two 64-lane row units and four
 partial-sum SRAMs.
 
-![gemv_partition after detailed routing (run 05 of the partition)](runs/gemv_partition/05-routed.png)
+![gemv_partition after detailed routing (run 09 of the partition)](runs/gemv_partition/09-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-through placement are in, and CI (`make ci`) passes from a clean clone. The partition
-is routed with GDS and views and has had two full sign-off runs (the second passes 29 checks, gate simulation,
-equivalence, DRC and LVS among them; the misses are listed in `signoff/pending`). The top level is placed and its clock tree built on
-the partition's routed views; its global route overflows (the router sees no
-vertical capacity over the partitions, M7 included, and the SRAM row blocks the band
-horizontally), so its detailed route, GDS and sign-off are open. The table below gives each target
-against its measured figure and the run behind it; run records are under `runs/`.
+are in, and CI (`make ci`) has passed from a clean clone (at be84770; not re-run since
+the changes below). The partition is routed with GDS and views on the RTL with the
+review fixes and has had three full sign-off runs. The third (partition run 09, 7fe7b58)
+passes 23 groups, gate simulation, equivalence, DRC, LVS, IR drop and clock slew among
+them, and misses setup by 11.7 ps on 18 endpoints and the 90 ps slew limit on 30 pins.
+A second ECO round for these is in the flow but not yet through sign-off. The top level
+is placed and its clock tree built on the partition's early views, and its global
+route ends at an overflow of 240, but the repair on that route did not finish (top
+run 06), so its detailed route, GDS and sign-off, and the flat checks, are open. Every
+miss is in `signoff/pending`. The table below gives each target against its measured
+figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
-a failing test. The outline at freeze is a die of 394.092 x 246.240 um (97,041 um2,
-1.600:1) with partitions of 187.002 x 65.610 um.
+a failing test. The RTL changed once since, at 19d810b, for findings 13 to 15 of the
+design review (a partial-sum read during a write of its word, an asynchronous reset
+edge reaching the FIFO pointer, and a short core reset losing weight beats); see
+`doc/design_review.rst`. With those changes the partition's outline at 48% utilization
+grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
+394.092 x 246.240 um to 399.222 x 249.480 um (99,598 um2, 1.600:1; top run 06).
 
 ## Targets and results
 
 | Target | Bar | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput (locked goal) | at least 508 weights per cycle | 511.95 | bench `+test=workload`, 4,096 x 4,096 3-bit layer; CI run from a clean clone at be84770 | met |
+| Throughput (locked goal) | at least 508 weights per cycle | 511.95 | bench `+test=workload`, 4,096 x 4,096 3-bit layer; partition sign-off run 09 at 7fe7b58 | met |
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 510.5 | bench `+test=rate`, same run | met |
-| Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count), 8 in simulation | `make check-latency` at 5711f6b | met |
-| Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 851483e | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | signoff coverage, CI run at be84770 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (3 survivors listed in doc/verification.rst) | signoff mutants, CI run at be84770 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.8 ps routed; top -74.3 ps after its clock tree (placement estimates) | partition run 06 (be84770); top run 03 | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition func +12.8 ps at FF; shift -73.2 ps at SS on `scan_in` | partition run 06 | open |
-| Data transition at SS | at most 90 ps | partition 99 pins, worst 106 ps | partition run 06 | open |
-| Clock transition | at most 50 ps | partition 69.7 ps at TT on 25 of 4,329 pins in sign-off; 40.9 ps at SS, none over, after the leaf split (own STA session, not yet signed off) | partition runs 06 and 07 (650da98) | open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.4% (the tree builder's dummy loads hold most of the rest) | partition run 07, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | partition alone 226 ps mean at SS; top tree on placement estimates: top sinks 473 to 525 ps, partition flops 478 to 494 ps | partition run 06; top run 03 (851483e) | open (not measured flat) |
-| Skew, flat | at most 100 ps | partition alone 49 ps; top estimate 52 ps across both levels | partition run 06; top run 03 | open (not measured flat) |
-| SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at HEAD | met |
-| Partition utilization | 48% at placement | 47.7% placed (53.6% final after tree, hold and repair) | `make check-floorplan_sizes`, partition run 05 | met |
-| Top channels | at most 12 um | 10.82 um | `make check-floorplan_sizes`, top run 02 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.92% VDD, 0.93% VSS at 53.3 mW (workload activity, TT); top not routed | partition full sign-off at e572a72 on the routed database of run 05 | open |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top not routed | partition run 06 | partition met, top open |
-| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 25,948 synthesized; top 51,011 synthesized (logic cells within 1.5 x 40,000) | partition run 06, top run 02 | see note |
-| SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 02 | met |
+| Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count) | `make check-latency` at 26d5093 | met |
+| Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | signoff coverage, partition sign-off run 09 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 31, 103, 109 argued in doc/verification.rst) | signoff mutants at 89d5350 | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition -11.7 ps (18 endpoints); top -54.8 ps after its clock tree, -1,377 ps on the global route's estimate | partition run 09 sign-off; top run 06 | open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +13.0 ps (worst of both modes and three corners); top +9.0 ps after its tree | partition run 09 sign-off; top run 06 | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 30 pins, worst 151 ps | partition run 09 sign-off | open |
+| Clock transition | at most 50 ps | partition 45.8 ps at TT, 0 of 4,535 pins over | partition run 09 sign-off | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 88.6% (217 um of trunk on M4, cause not found) | partition run 09, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | partition alone 220 ps at SS; top registers 730 ps on the global route's estimate | partition run 09 sign-off; top run 06 | open (not measured flat) |
+| Skew, flat | at most 100 ps | partition alone 44 ps | partition run 09 sign-off | open (not measured flat) |
+| SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
+| Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 26d5093 | met |
+| Top channels | at most 12 um | 10.82 um | `make check-floorplan_sizes` at 26d5093 | met |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.28% VDD, 0.35% VSS at 54.7 mW (workload activity, TT); top not routed | partition run 09 sign-off | partition met, top open |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top not routed | partition run 09 sign-off | partition met, top open |
+| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized | partition run 08, top run 06 | see note |
+| SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
-The top's synthesized count (51,011) is above its planned 20,000: the rotation
+The top's synthesized count (51,036) is above its planned 20,000: the rotation
 pipeline, the crossing and result FIFOs and the duplicated broadcast registers hold
-9,370 flip-flops, and ORFS synthesis without ABC maps to small cells. It is the corrected
-planned size of the top. With the partitions, the design is about 155,000 cells.
+about 9,400 flip-flops, and ORFS synthesis without ABC maps to small cells. It is the
+corrected planned size of the top. With the partitions, the design is about 160,000
+cells.
+
+Known weaknesses, beside the misses above:
+
+- The retiming register after each reset synchronizer is a single flip-flop; a second
+  stage would remove the residual metastability risk at one cycle of reset latency
+  (`doc/top.rst`, section 8).
+- The core domain's held reset, a scanned register, clears the ingress synchronizer
+  during shift (`doc/integration.rst`, section 3).
+- The bench cannot see the release edge of a reset at the ports; moving it by one
+  edge passes every test (`doc/verification.rst`).
+- A mutant draw with `--seed 2` left six survivors (14, 20, 91, 92, 95, 104) that have
+  not been studied.
+- Over a partition the global router offers 4 of M7's 9 tracks a gcell, for a reason
+  not found (top run record 05).
 
 ## Building and testing
 
@@ -68,8 +91,13 @@ unconnected supply stops it), the floorplan and scan target check with its fault
 and `signoff run --early` on both levels.
 
 Other targets: `make LEVEL=gemv_partition report` (partition through placement),
-`make top-report` (top through placement), `make checks` (the project's own target
-checks), `make bench` (the sign-off bench groups alone).
+`make LEVEL=gemv_partition handoff` (partition to GDS, its final views and the early
+views from its clock tree database, on which the top places, builds its tree and
+routes), `make top-report` (top through placement), `make top-route` (top through
+detailed route; its ECO and final stages read the partition's final views),
+`make checks` (the project's own target checks), `make bench` (the sign-off bench
+groups alone) and `make signoff` (every level from the sources, the command and the
+checks; not yet run from a clean checkout).
 
 ## Required tools
 
