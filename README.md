@@ -12,8 +12,9 @@ partial-sum SRAMs.
 ![gemv_partition after detailed routing (run 09 of the partition)](runs/gemv_partition/09-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) passed from a clean clone at fdfc12a in 13 minutes. The partition is routed with GDS and views on the RTL with the
-review fixes and has had three full sign-off runs. The third (partition run 09, 7fe7b58)
+are in, and CI (`make ci`) passed from a clean clone at fdfc12a in 13 minutes. The
+partition is routed with GDS and views on the RTL with the review fixes and has had
+three full sign-off runs. The third (partition run 09, 7fe7b58)
 passes 23 groups, gate simulation, equivalence, DRC, LVS, IR drop and clock slew among
 them, and misses setup by 11.7 ps on 18 endpoints and the 90 ps slew limit on 30 pins.
 A second ECO round for these is in the flow but not yet through sign-off. The top level
