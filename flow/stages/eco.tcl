@@ -65,24 +65,12 @@ foreach inst [$block getInsts] {
 set eco_setup_margin 10
 set eco_hold_margin  1
 
-# Routing only the touched nets again left 56 violations in one ECO and 202
-# in the next, which no iteration removed: shorts and end-of-line spacing
-# against the wires that stayed, and spacing at the pins of the tree's
-# double-spaced nets. Every signal wire is therefore removed, and the block
-# is routed again. The guides saved by the detailed route are incomplete on
-# some nets (RSZ-0074 in partition run 08), so the global route is made
-# afresh too, and the repair keeps it up to date.
+# The repair reads the extracted parasitics, and its new nets the placement
+# estimate. A global route made before it replaced the extracted parasitics
+# with its own estimates, and the repair then saw no setup miss where sign-off
+# read -11.7 ps (partition run 09).
 remove_fillers
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100
-global_route -start_incremental
+
 # After a new route the slews came out up to 68% over the limit
 # (partition run 08), so the repair keeps the global route stage's margin.
 repair_design -slew_margin 20 -cap_margin 20
@@ -92,7 +80,7 @@ repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_mar
 repair_design -slew_margin 20 -cap_margin 20
 
 # Cells that the repair left alone are locked while the new and resized
-# ones are legalized, so that the global routes of the other nets still hold
+# ones are legalized, so that only these move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -116,7 +104,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Cells new, resized or moved: $touched"
-global_route -end_incremental
+
+# Routing only the touched nets again left 56 violations in one ECO and 202
+# in the next, which no iteration removed: shorts and end-of-line spacing
+# against the wires that stayed, and spacing at the pins of the tree's
+# double-spaced nets. Every signal wire is therefore removed, and the block
+# is routed again from a fresh global route, since the guides saved by the
+# detailed route are incomplete on some nets (RSZ-0074 in partition run 08).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100
 
 # ----------------------------------------------------------------------------
 # Fill and route
