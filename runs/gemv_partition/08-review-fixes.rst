@@ -77,3 +77,26 @@ Trunk wire on M5 and M6                91.4% (run 04)  88.6%
 The IR drop fell with the M5 straps at 1.8 um. Dropping the dummy clock loads
 did not raise the trunk share: the trunk still has 217 um on M4 and 92 um on
 M2 and M3, whose cause is not yet found.
+
+4. Second ECO round
+===================
+
+The second round (aa1bca0) ran on run 09's ECO database and its extracted
+parasitics, by hand with the Makefile's commands for the round, the final
+stage, the views and the GDS, since ``make`` would first have redone the first
+round with the changed script. It read setup -12.2 ps, hold +4.5 ps and 30 slew
+violations, then made a fresh global route and repaired: 31 buffers on 32
+nets, 36 hold buffers, and no setup repair at all, since after the global route
+the repair timed on the router's estimates. Its route ended clean::
+
+    14381, 3089, 2256, 153, 32, 6, 6, 0 violations
+
+The fourth full sign-off run, on that database, read setup -10.0 ps
+(``weight_data[274]`` to ``u_unpacker.beat[274]``, 38 endpoints), 51 pins over
+90 ps of slew (worst 216 ps), clock-pin slew 50.3 ps at TT on 2 pins, and
+passed IR drop (0.35%) and 24 groups. The figures above, in the README and in
+``runs/signoff.csv`` stay those of the third run.
+
+Each full reroute moves the parasitics by more than the repair's margins, and
+the repair must time on the extracted parasitics. The ECO now repairs first
+and routes globally afresh after the repair (9480d46).
