@@ -31,6 +31,7 @@ gemv_partition second sign-off             e572a72  sign-off      +5.8      0.0 
 gemv_partition/07-leaf-split-eco-route     650da98  ECO, views    -1.5      --         0.4      0         0      11,728 um2 core
 gemv_partition/08-review-fixes             19d810b  sign-off      -13.2     --         11.4     0         0      12,118 um2 core
 gemv_partition/08 run 09                   7fe7b58  sign-off      -11.7     --         13.0     0         0      12,118 um2 core
+gemv_partition/08 run 09, ECO 9480d46      9480d46  sign-off      +3.8      --         10.6     0         0      12,118 um2 core
 yellowfin_gemv/00-first-placement          c118499  placement     +3.8      0.0        9.3      --        --     97,041 um2 die
 yellowfin_gemv/01-clock-trunk              c118499  clock tree    -65.2     -507.0     -175.2   --        --     97,041 um2 die
 yellowfin_gemv/02-ungated-core-placement   851483e  placement     +0.0      0.0        --       --        --     97,454 um2 die

@@ -100,3 +100,21 @@ passed IR drop (0.35%) and 24 groups. The figures above, in the README and in
 Each full reroute moves the parasitics by more than the repair's margins, and
 the repair must time on the extracted parasitics. The ECO now repairs first
 and routes globally afresh after the repair (9480d46).
+
+5. ECO on the extracted parasitics
+==================================
+
+With the ECO of 9480d46, a round on run 09's ECO database (run by hand as in
+section 4) saw what sign-off sees: 130 slew violations (with the 20% margin),
+fixed by 148 buffers, and 113 setup endpoints (with the 10 ps margin), fixed
+by 132 resizes, 128 of them threshold swaps. Its route ended clean::
+
+    13934, 3289, 2268, 177, 24, 5, 5, 0 violations
+
+The fifth full sign-off run passed 25 groups: setup +3.8 ps, hold +10.6 ps,
+clock-pin slew 49.1 ps at TT, skew 49 ps, IR drop 0.35%, power 54.7 mW. It
+misses only the slew limit: 47 pins over 90 ps at SS, the worst 178 ps at
+``_27609_/B``. The new route again moved slews by more than the margin, so
+an ECO that routes only the touched nets without violations is the open
+fix. The trunk share on this database is 86.6% (277 um of trunk on M4).
+``runs/signoff.csv`` now holds this run's figures.

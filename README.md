@@ -14,10 +14,9 @@ partial-sum SRAMs.
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
 are in, and CI (`make ci`) passed from a clean clone at fdfc12a in 13 minutes. The
 partition is routed with GDS and views on the RTL with the review fixes and has had
-three full sign-off runs. The third (partition run 09, 7fe7b58)
-passes 23 groups, gate simulation, equivalence, DRC, LVS, IR drop and clock slew among
-them, and misses setup by 11.7 ps on 18 endpoints and the 90 ps slew limit on 30 pins.
-A second ECO round for these is in the flow but not yet through sign-off. The top level
+five full sign-off runs. The fifth (partition run 09 with the ECO of 9480d46) passes
+every group but one, gate simulation, equivalence, DRC, LVS, setup, hold, IR drop and
+clock slew among them, and misses the 90 ps slew limit on 47 pins (worst 178 ps). The top level
 is placed and its clock tree built on the partition's early views, and its global
 route ends at an overflow of 240, but the repair on that route did not finish (top
 run 06), so its detailed route, GDS and sign-off, and the flat checks, are open. Every
@@ -36,24 +35,24 @@ grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 
 | Target | Bar | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput (locked goal) | at least 508 weights per cycle | 511.95 | bench `+test=workload`, 4,096 x 4,096 3-bit layer; partition sign-off run 09 at 7fe7b58 | met |
+| Throughput (locked goal) | at least 508 weights per cycle | 511.95 | bench `+test=workload`, 4,096 x 4,096 3-bit layer; fifth partition sign-off (run 09, ECO of 9480d46) | met |
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 510.5 | bench `+test=rate`, same run | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | signoff coverage, partition sign-off run 09 | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 31, 103, 109 argued in doc/verification.rst) | signoff mutants at 89d5350 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition -11.7 ps (18 endpoints); top -54.8 ps after its clock tree, -1,377 ps on the global route's estimate | partition run 09 sign-off; top run 06 | open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +13.0 ps (worst of both modes and three corners); top +9.0 ps after its tree | partition run 09 sign-off; top run 06 | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 30 pins, worst 151 ps | partition run 09 sign-off | open |
-| Clock transition | at most 50 ps | partition 45.8 ps at TT, 0 of 4,535 pins over | partition run 09 sign-off | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 88.6% (217 um of trunk on M4, cause not found) | partition run 09, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | partition alone 220 ps at SS; top registers 730 ps on the global route's estimate | partition run 09 sign-off; top run 06 | open (not measured flat) |
-| Skew, flat | at most 100 ps | partition alone 44 ps | partition run 09 sign-off | open (not measured flat) |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +3.8 ps; top -54.8 ps after its clock tree, -1,377 ps on the global route's estimate | fifth partition sign-off; top run 06 | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +10.6 ps (worst of both modes and three corners); top +9.0 ps after its tree | fifth partition sign-off; top run 06 | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 47 pins, worst 178 ps | fifth partition sign-off | open |
+| Clock transition | at most 50 ps | partition 49.1 ps at TT, 0 of 4,535 pins over | fifth partition sign-off | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 86.6% (277 um of trunk on M4, cause not found) | partition run 09 with the ECO of 9480d46, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | partition alone 220 ps at SS; top registers 730 ps on the global route's estimate | fifth partition sign-off; top run 06 | open (not measured flat) |
+| Skew, flat | at most 100 ps | partition alone 49 ps | fifth partition sign-off | open (not measured flat) |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 26d5093 | met |
 | Top channels | at most 12 um | 10.82 um | `make check-floorplan_sizes` at 26d5093 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.28% VDD, 0.35% VSS at 54.7 mW (workload activity, TT); top not routed | partition run 09 sign-off | partition met, top open |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top not routed | partition run 09 sign-off | partition met, top open |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.7 mW (workload activity, TT); top not routed | fifth partition sign-off | partition met, top open |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top not routed | fifth partition sign-off | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized | partition run 08, top run 06 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
