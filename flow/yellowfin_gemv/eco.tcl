@@ -23,13 +23,7 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $leaf_layer
 set_routing_layers -signal $min_routing_layer-$grt_max_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# M6 is the only horizontal layer over the SRAM row, which the data of every
-# SRAM but the westmost crosses, so it is not derated (top run record 05)
-set_global_routing_layer_adjustment M6 0.0
+source flow/yellowfin_gemv/grt_capacity.tcl
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -67,7 +61,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+# As in the global-route stage, the incremental route tolerates the
+# congestion left over the partitions (top run record 07)
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin \
@@ -91,7 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Nets to route again: $touched"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Route and fill

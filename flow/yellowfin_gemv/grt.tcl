@@ -27,18 +27,11 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Leaf clock nets take the signal layers, and every other clock net the
 # trunk layers.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/yellowfin_gemv/grt_capacity.tcl
 
-# M6 is the only horizontal layer over the SRAM row, which the data of every
-# SRAM but the westmost crosses, so it is not derated (top run record 05)
-set_global_routing_layer_adjustment M6 0.0
-
-# Over the partitions the router offers 4 of M7's 9 tracks a gcell, for
-# reasons not found, while the detailed router sees all 9. Iterations beyond
-# 15 took two minutes each without ending (top run 06), so the route may end
-# congested there, and the detailed route resolves it.
+# Iterations beyond 15 took two minutes each without ending (top run 06), so
+# the route may end with a little overflow, which the detailed route
+# resolves.
 global_route \
   -congestion_iterations  15 \
   -congestion_report_file $build/logs/congestion.rpt \
@@ -52,14 +45,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-global_route -start_incremental
+# The incremental route keeps the first route's tolerance of congestion:
+# without it the router rips up every net over a full gcell after the
+# repair and, failing to clear the last overflow, stops the stage with
+# GRT-0232 (top run record 07). The command resets the tolerance at each
+# call, so both calls name it.
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
 repair_design
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 foreach corner $corners {

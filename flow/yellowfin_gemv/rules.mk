@@ -99,9 +99,9 @@ $(eval $(call top_stage,flow/yellowfin_gemv/bumps.tcl,placed.odb,bumps.toml))
 
 $(eval $(call top_stage,flow/yellowfin_gemv/stitch.tcl,placed.odb,stitched.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER)))
 $(eval $(call top_stage,flow/yellowfin_gemv/cts.tcl,stitched.odb,cts.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER)))
-$(eval $(call top_stage,flow/yellowfin_gemv/grt.tcl,cts.odb,grt.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER)))
-$(eval $(call top_stage,flow/stages/drt.tcl,grt.odb,routed.odb))
-$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,routed.odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) $(TOP_BUILD)/routed.slow.spef,$(TOP_FINAL_VIEWS)))
+$(eval $(call top_stage,flow/yellowfin_gemv/grt.tcl,cts.odb,grt.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl))
+$(eval $(call top_stage,flow/yellowfin_gemv/drt.tcl,grt.odb,routed.odb))
+$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,routed.odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl $(TOP_BUILD)/routed.slow.spef,$(TOP_FINAL_VIEWS)))
 $(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,eco.odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER),$(TOP_FINAL_VIEWS)))
 
 top-floorplan: $(TOP_BUILD)/taps.odb

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# drt.tcl
+# Top detailed route
+# ----------------------------------------------------------------------------
+# As the partition's stage, but a route that ends with violations is kept
+# as routed_violations.odb for the ECO to start from by hand, while the
+# stage still fails and writes no routed.odb.
+
+source flow/stages/kit.tcl
+read_db $build/grt.odb
+
+# M8 is for power only, so the detailed router stops at M7
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_trunk_layer-$max_trunk_layer
+
+detailed_route \
+  -output_drc           $build/logs/drt_violations.rpt \
+  -save_guide_updates \
+  -verbose              1
+
+set violations [detailed_route_num_drvs]
+puts "Detailed route violations: $violations"
+if {$violations > 0} {
+  write_db $build/routed_violations.odb
+  error "detailed route left $violations violations (database kept as routed_violations.odb)"
+}
+
+check_placement -verbose
+global_connect
+write_db $build/routed.odb
