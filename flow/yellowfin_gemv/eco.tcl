@@ -53,57 +53,63 @@ if {![violations]} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Every cell is recorded with its master and place, so that the nets of
-# each new, resized or moved cell can be routed again afterwards.
+# As the partition's ECO (flow/stages/eco.tcl), whose method held on that
+# level's routed database: the repair reads the extracted parasitics, fixes
+# what fails and a little more, legalizes only the cells that it added or
+# resized, and the top is then routed again from a fresh global route.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+set eco_setup_margin 10
+set eco_hold_margin  1
+
 remove_fillers
-# As in the global-route stage, the incremental route tolerates the
-# congestion left over the partitions (top run record 07)
-global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin \
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_margin \
   -max_buffer_percent $hold_buffer_percent
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr touched
   }
 }
-puts "Nets to route again: $touched"
-global_route -end_incremental -allow_congestion
+puts "Cells new, resized or moved: $touched"
 
-# ----------------------------------------------------------------------------
-# Route and fill
-# ----------------------------------------------------------------------------
-# The detailed router takes its layers from here, and M8 is for power only
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-                   -clock  $min_trunk_layer-$max_trunk_layer
-detailed_route \
-  -output_drc           $build/logs/eco_violations.rpt \
-  -verbose              1
-set violations [detailed_route_num_drvs]
-puts "Detailed route violations: $violations"
-if {$violations > 0} {
-  error "the ECO route left $violations violations"
+# Routing only the touched nets again left violations that no iteration
+# removed on the partition (its ECO stage), so every signal wire is removed
+# and the top is routed again, with the global route's own capacities and
+# its tolerance of congestion (top run record 07).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
+global_route -congestion_iterations 15 -allow_congestion -verbose
 
+# ----------------------------------------------------------------------------
+# Fill and route
+# ----------------------------------------------------------------------------
 set fill_cells {}
 foreach master $fill_masters {
   foreach flavour $threshold_flavours {
@@ -111,6 +117,21 @@ foreach master $fill_masters {
   }
 }
 filler_placement $fill_cells
+global_connect
+
+# The detailed router takes its layers from here, and M8 is for power only
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_trunk_layer-$max_trunk_layer
+detailed_route \
+  -output_drc $build/logs/eco_violations.rpt \
+  -verbose    1
+set violations [detailed_route_num_drvs]
+puts "Detailed route violations: $violations"
+if {$violations > 0} {
+  write_db $build/eco_violations.odb
+  error "the ECO route left $violations violations (database kept as eco_violations.odb)"
+}
+
 check_placement -verbose
 global_connect
 write_db $build/eco.odb

@@ -130,5 +130,6 @@ set hold_buffer_percent   40
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-set fill_cells          {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Masters without their threshold suffix: a filler must match the implant of
+# its row segment, so the stages offer every flavour in use
+set fill_masters        {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5}

@@ -57,7 +57,7 @@ Figure                                 Run 06        Run 07
 M7 adjustment                          0             -0.5
 Overflow after 15 iterations           240           147
   of which M6 / M7                     138 / 61      91 / 49
-Wirelength                             1.30 mm x1e3  1.13 mm x1e3
+Wirelength (um)                        1,300,000     1,130,000
 Worst setup on the route's estimate    -1,377 ps     -177.6 ps
 Worst hold on the route's estimate     --            -60 ps
 =====================================  ============  ============
