@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # grt.tcl
-# Top global route, repair on routed estimates, decap and fill
+# Top global route, its timing estimate, decap and fill
 # ----------------------------------------------------------------------------
 
 set corners {slow fast}
@@ -39,26 +39,15 @@ global_route \
   -verbose
 
 # ----------------------------------------------------------------------------
-# Repair on routed estimates
+# Routed estimates
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# The incremental route keeps the first route's tolerance of congestion:
-# without it the router rips up every net over a full gcell after the
-# repair and, failing to clear the last overflow, stops the stage with
-# GRT-0232 (top run record 07). The command resets the tolerance at each
-# call, so both calls name it.
-global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent $hold_buffer_percent
-repair_design
-detailed_placement
-global_route -end_incremental -allow_congestion
-
+# The timing on the route's parasitics is reported, and the repair is left
+# to the ECO stage, which reads extracted parasitics. A repair here would run
+# with the router in its incremental mode, which the parasitic estimate of a
+# global route starts: every buffer placed made the router check the whole
+# grid's overflow again, and repair_design had not finished its first pass
+# after 40 minutes (top run record 08). The cells placed by the tree stage's
+# repair on placement estimates stand.
 estimate_parasitics -global_routing
 foreach corner $corners {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
@@ -66,7 +55,8 @@ foreach corner $corners {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -violators
+puts "Slew violations: [sta::max_slew_violation_count]"
+puts "Capacitance violations: [sta::max_capacitance_violation_count]"
 
 # ----------------------------------------------------------------------------
 # Antennas
