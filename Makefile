@@ -99,7 +99,12 @@ $(BUILD)/eco2.odb.key: $(BUILD)/eco.odb $(BUILD)/eco.slow.spef FORCE
 $(BUILD)/eco2.odb: $(BUILD)/eco2.odb.key
 	ECO_SOURCE=eco ECO_TARGET=eco2 $(OPENROAD) -log $(BUILD)/logs/eco2.log flow/stages/eco.tcl
 
-$(eval $(call stage,final,eco2.odb,final.odb,$(SDC) $(GRADE)))
+# The last slew fix on the second round's route: drivers sized up, and only
+# their nets routed again
+$(eval $(call stage,slew,eco2.odb,slew.odb,$(SDC) $(GRADE) $(BUILD)/eco2.slow.spef))
+$(BUILD)/slew.odb.key: $(BUILD)/eco2.slow.spef
+
+$(eval $(call stage,final,slew.odb,final.odb,$(SDC) $(GRADE)))
 
 # ----------------------------------------------------------------------------
 # Parasitics

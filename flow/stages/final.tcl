@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/stages/kit.tcl
-read_db $build/eco2.odb
+read_db $build/slew.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $scan_stitched
 

@@ -30,17 +30,72 @@ set part_master [$db findMaster [lindex $block_masters 0]]
 set part_width  [expr {double([$part_master getWidth]) / $dbu}]
 set part_height [expr {double([$part_master getHeight]) / $dbu}]
 
+# The partition's signal pins lie on its own tracks of their layer. Each
+# partition is placed on the site grid at the place nearest its nominal one
+# that also puts those pins on the top's tracks of the layer: pins off the
+# top's tracks left three of the four partitions without an access point
+# for a pin at the detailed route (DRT-0073, top run record 08).
+set pin_layer_name {}
+set pin_centre {}
+foreach mterm [$part_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set pin_layer_name [[$shape getTechLayer] getName]
+      set pin_centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      break
+    }
+    break
+  }
+  break
+}
+set tech_layer [[ord::get_db_tech] findLayer $pin_layer_name]
+if {[$tech_layer getDirection] ne "VERTICAL"} {
+  error "the partition's pins are on $pin_layer_name, which is not vertical"
+}
+set track_grid [$block findTrackGrid $tech_layer]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set site_dbu   [expr {round($site_width * $dbu)}]
+set core_x_dbu [$core xMin]
+set core_x_max [$core xMax]
+set width_dbu  [$part_master getWidth]
+
+proc on_track {x orientation} {
+  global pin_centre width_dbu track_origin track_step
+  set pin_x [expr {$orientation eq "R0" ? $x + $pin_centre : $x + $width_dbu - $pin_centre}]
+  return [expr {($pin_x - $track_origin) % $track_step == 0}]
+}
+
 foreach inst $partitions {
   if {![regexp {(\d+)$} [$inst getName] -> number]} {
     error "partition [$inst getName] has no number"
   }
   set column [expr {$number / 2}]
   set row    [expr {$number % 2}]
+  set orientation [expr {$row == 0 ? "R0" : "MY"}]
   set x [expr {$core_x + $column * ($part_width + $channel_width)}]
   set y [expr {$core_y + $south_margin + $row * ($part_height + $channel_width)}]
-  set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
   set y [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
-  set orientation [expr {$row == 0 ? "R0" : "MY"}]
+  set site [expr {round(($x - $core_x) / $site_width)}]
+  set best {}
+  for {set shift 0} {$shift <= 16 && $best eq {}} {incr shift} {
+    foreach candidate [list [expr {$site + $shift}] [expr {$site - $shift}]] {
+      set x_dbu [expr {$core_x_dbu + $candidate * $site_dbu}]
+      if {$x_dbu >= $core_x_dbu && $x_dbu + $width_dbu <= $core_x_max &&
+          [on_track $x_dbu $orientation]} {
+        set best $x_dbu
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no place on both the site grid and the $pin_layer_name tracks for [$inst getName]"
+  }
+  set x [expr {double($best) / $dbu}]
+  puts [format "Partition %s at %.3f %.3f %s, pins on the %s tracks" \
+          [$inst getName] $x $y $orientation $pin_layer_name]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
