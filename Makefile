@@ -99,12 +99,22 @@ $(BUILD)/eco2.odb.key: $(BUILD)/eco.odb $(BUILD)/eco.slow.spef FORCE
 $(BUILD)/eco2.odb: $(BUILD)/eco2.odb.key
 	ECO_SOURCE=eco ECO_TARGET=eco2 $(OPENROAD) -log $(BUILD)/logs/eco2.log flow/stages/eco.tcl
 
-# The last slew fix on the second round's route: drivers sized up, and only
-# their nets routed again
-$(eval $(call stage,slew,eco2.odb,slew.odb,$(SDC) $(GRADE) $(BUILD)/eco2.slow.spef))
-$(BUILD)/slew.odb.key: $(BUILD)/eco2.slow.spef
+# The last slew fixes on the second round's route, in two rounds, the second
+# on the first one's route: drivers sized up, and only their nets routed
+# again. Each round lists the clock pins over the limit at TT first.
+define slew_round
+$(BUILD)/$(2).odb.key: $(BUILD)/$(1).odb $(BUILD)/$(1).slow.spef FORCE
+	@$(KEY) $$@ $(BUILD)/$(1).odb $(BUILD)/$(1).slow.spef flow/stages/kit.tcl flow/stages/slew.tcl \
+	  flow/stages/clock_slew.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(GRADE)
 
-$(eval $(call stage,final,slew.odb,final.odb,$(SDC) $(GRADE)))
+$(BUILD)/$(2).odb: $(BUILD)/$(2).odb.key
+	SLEW_SOURCE=$(1) $(OPENROAD) -log $(BUILD)/logs/clock_$(2).log flow/stages/clock_slew.tcl
+	SLEW_SOURCE=$(1) SLEW_TARGET=$(2) $(OPENROAD) -log $(BUILD)/logs/$(2).log flow/stages/slew.tcl
+endef
+$(eval $(call slew_round,eco2,slew))
+$(eval $(call slew_round,slew,slew2))
+
+$(eval $(call stage,final,slew2.odb,final.odb,$(SDC) $(GRADE)))
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -35,10 +35,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Violators
 # ----------------------------------------------------------------------------
-# The pins that miss the slew limit, read from the checker's own report. A
+# The pins that miss a slew limit, read from the checker's own report. A
 # line of that report that is neither a violator nor known furniture stops
 # the stage, so that a change of format can't pass as no violation.
-proc slew_violators {} {
+proc report_violators {} {
   set text [sta::with_output_to_variable report {
     report_check_types -max_slew -violators
   }]
@@ -55,7 +55,26 @@ proc slew_violators {} {
     }
     error "slew report line not understood: $line"
   }
-  return [lsort -unique $pins]
+  return $pins
+}
+
+# Data pins against the SDC's limit at the worst corner, SS (a report of one
+# scene alone came out empty in this version), and the clock pins that the clock
+# slew stage (flow/stages/clock_slew.tcl) found over the clock limit at TT,
+# the corner at which the specification judges clock slew. The TT list is
+# read once: a pin of it that the stage fixes is judged after extraction.
+set clock_list $build/${source}_clock_slew.txt
+if {![file readable $clock_list]} {
+  error "missing $clock_list: the clock slew stage runs first"
+}
+set file [open $clock_list]
+set clock_pins [split [string trim [read $file]] "\n"]
+close $file
+set clock_pins_left $clock_pins
+
+proc slew_violators {} {
+  global clock_pins_left
+  return [lsort -unique [concat [report_violators] $clock_pins_left]]
 }
 
 # The driving instance of the net on a pin, or "" for a port or a macro
@@ -63,14 +82,15 @@ proc driver_of {pin_name} {
   global block
   set iterm [$block findITerm $pin_name]
   if {$iterm eq "NULL"} {
+    # The database keeps the bus brackets of a register's name escaped
+    set iterm [$block findITerm [regsub -all {([][])} $pin_name {\\\1}]]
+  }
+  if {$iterm eq "NULL"} {
+    puts "No cell pin $pin_name: left as it is"
     return ""
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    return ""
-  }
-  # The clock tree keeps its balance, and its slews are judged on their own
-  if {[$net getSigType] eq "CLOCK"} {
     return ""
   }
   foreach candidate [$net getITerms] {
@@ -130,6 +150,7 @@ proc stronger {master} {
   return $best
 }
 
+
 report_worst_slack -max
 report_worst_slack -min
 set violators [slew_violators]
@@ -173,6 +194,7 @@ for {set pass 0} {$pass < 4 && [llength $violators] > 0} {incr pass} {
     puts "Resized $name $master -> $next"
     incr changed
   }
+  set clock_pins_left {}
   set violators [slew_violators]
   puts "Pass $pass: $changed drivers resized, [llength $violators] slew violators left"
   if {$changed == 0} {
@@ -191,12 +213,13 @@ foreach pin $violators {
   if {$inst eq "" || [stronger [[$inst getMaster] getName]] ne ""} {
     continue
   }
-  set sta_net [get_nets -of_objects [get_pins $pin]]
-  set net_name [get_full_name $sta_net]
-  if {[info exists done($net_name)]} {
+  # One buffer for each driver: the first one takes every load of the net
+  if {[info exists done([$inst getName])]} {
     continue
   }
-  set done($net_name) 1
+  set done([$inst getName]) 1
+  set sta_net [get_nets -of_objects [get_pins $pin]]
+  set net_name [get_full_name $sta_net]
   lassign [$inst getLocation] x y
   set dbu [$block getDefUnits]
   # Named here: the command's own naming crashed on this block's

@@ -53,10 +53,10 @@ if {![violations]} {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# As the partition's ECO (flow/stages/eco.tcl), whose method held on that
-# level's routed database: the repair reads the extracted parasitics, fixes
-# what fails and a little more, legalizes only the cells that it added or
-# resized, and the top is then routed again from a fresh global route.
+# The repair is the partition ECO's (flow/stages/eco.tcl): it reads the
+# extracted parasitics, fixes what fails and a little more, and legalizes
+# only the cells that it added or resized. Only their nets are routed
+# again, as in the partition's slew stage.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -66,6 +66,7 @@ set eco_setup_margin 10
 set eco_hold_margin  1
 
 remove_fillers
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_margin \
@@ -96,16 +97,28 @@ foreach inst [$block getInsts] {
 }
 puts "Cells new, resized or moved: $touched"
 
-# Routing only the touched nets again left violations that no iteration
-# removed on the partition (its ECO stage), so every signal wire is removed
-# and the top is routed again, with the global route's own capacities and
-# its tolerance of congestion (top run record 07).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Only the nets of the new, resized and moved cells are routed again, and
+# every other wire stays, so that the parasitics that the repair read still
+# hold for them: on the partition each full reroute moved slews by more than
+# the repair's margin, while its slew stage, which routes only the touched
+# nets, ended clean (partition run record 10).
+set rerouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
 }
-global_route -congestion_iterations 15 -allow_congestion -verbose
+puts "Nets to route again: $rerouted"
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Fill and route

@@ -5,7 +5,9 @@
 
 source flow/stages/kit.tcl
 source flow/yellowfin_gemv/constraints.tcl
-read_db $build/eco.odb
+# The ECO's database, or the route's for a run before the ECO (rules.mk)
+set source [expr {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne "" ? $::env(FINAL_SOURCE) : "eco"}]
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_top_constraints $::env(SDC) 1
 

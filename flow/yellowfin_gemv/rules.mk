@@ -18,10 +18,16 @@ TOP_VIEWS       ?= $(firstword $(foreach views,build/gemv_partition/views_cts bu
                      $(if $(wildcard $(views)/gemv_partition.lef),$(views))) $(TOP_BUILD)/placeholder)
 TOP_FINAL_VIEWS ?= build/gemv_partition/views
 
+# The final stage takes the ECO's database. TOP_FINAL_SOURCE=routed takes the
+# detailed route's instead, for a sign-off run of the route before its ECO;
+# a run so made names it in its record.
+TOP_FINAL_SOURCE ?= eco
+
 # The SDC reads the grade file, which takes its derates from the corner named
 # here
 TOP_ENV := LEVEL=yellowfin_gemv BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) PROJECT_ROOT=$(CURDIR) \
-  GRADE_CORNER=slow PARTITION_VIEWS=$(TOP_VIEWS)
+  GRADE_CORNER=slow PARTITION_VIEWS=$(TOP_VIEWS) FINAL_SOURCE=$(TOP_FINAL_SOURCE)
+
 
 .PHONY: FORCE top-placeholder top-synth top-floorplan top-place top-report top-picture top-bumps \
         top-stitch top-cts top-grt top-route top-eco top-final top-gds top-views top-clock-layers
@@ -102,7 +108,7 @@ $(eval $(call top_stage,flow/yellowfin_gemv/cts.tcl,stitched.odb,cts.odb,$(TOP_S
 $(eval $(call top_stage,flow/yellowfin_gemv/grt.tcl,cts.odb,grt.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl))
 $(eval $(call top_stage,flow/yellowfin_gemv/drt.tcl,grt.odb,routed.odb))
 $(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,routed.odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl $(TOP_BUILD)/routed.slow.spef,$(TOP_FINAL_VIEWS)))
-$(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,eco.odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER),$(TOP_FINAL_VIEWS)))
+$(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,$(TOP_FINAL_SOURCE).odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER),$(TOP_FINAL_VIEWS)))
 
 top-floorplan: $(TOP_BUILD)/taps.odb
 top-place: $(TOP_BUILD)/placed.odb
