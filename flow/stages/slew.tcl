@@ -213,8 +213,23 @@ foreach pin $violators {
   if {$inst eq "" || [stronger [[$inst getMaster] getName]] ne ""} {
     continue
   }
-  # One buffer for each driver: the first one takes every load of the net
+  # One buffer for each driver: the first one takes every load of the net.
+  # A clock net and a net driven by a buffer or an inverter get none: a
+  # buffer after a strong clock buffer starved the clock net behind it on
+  # a first try of this stage.
   if {[info exists done([$inst getName])]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set clock_net 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_net 1
+    }
+  }
+  if {$clock_net || [regexp {^(BUF|INV|HB)} $master]} {
+    puts "Not buffered: $pin after [$inst getName] ($master)"
     continue
   }
   set done([$inst getName]) 1
@@ -225,7 +240,7 @@ foreach pin $violators {
   # Named here: the command's own naming crashed on this block's
   # hierarchy (a segmentation fault in dbBlock::makeNewInstName)
   insert_buffer -buffer_cell $slew_buffer -net $sta_net \
-    -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered \
+    -buffer_name ${target}_buffer_$buffered -net_name ${target}_net_$buffered \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   puts "Buffered $net_name after [$inst getName] ([[$inst getMaster] getName])"
   incr buffered
