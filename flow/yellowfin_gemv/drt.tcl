@@ -13,7 +13,14 @@ read_db $build/grt.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
 
+# In top run 08 the violations fell to 426 by the ninth iteration and then
+# stayed between 417 and 426, at seven minutes an iteration on 8 threads,
+# so the route stops after ten iterations, keeps its database and leaves the
+# rest to the ECO's route or to the sign-off list.
+set end_iterations 10
+
 detailed_route \
+  -droute_end_iter      $end_iterations \
   -output_drc           $build/logs/drt_violations.rpt \
   -save_guide_updates \
   -verbose              1
