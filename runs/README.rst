@@ -14,7 +14,10 @@ clock tree is with ideal clocks. A dash means the stage did not produce the
 figure. The partition's records 01 to 06 ran on flow scripts that were committed
 at be84770; hold in their sign-off rows is the shift mode's worst, at SS, and from
 run 08 on the worst of every mode and corner. The top's record 05 lists its best
-probe, and run 06's setup is the global route's estimate before its repair.
+probe, and run 06's setup is the global route's estimate before its repair, as are the
+top's setup and hold from run 07 on. (a) electrical group alone: 17 data pins
+over 90 ps. The top's run 08 detailed route was stopped at its twelfth
+iteration with 417 to 426 violations; its DRC figure is the route's own.
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -39,4 +42,9 @@ yellowfin_gemv/03-balanced-clock-tree      851483e  clock tree    -74.3     -16,
 yellowfin_gemv/04-global-route-overflow    851483e  global route  --        --         --       281,927   --     97,454 um2 die
 yellowfin_gemv/05-global-route-capacity    5bdfdc2  global route  --        --         --       12,090    --     97,454 um2 die
 yellowfin_gemv/06-review-rtl-global-route  a37ed87  global route  -1377.3   --         --       240       --     99,598 um2 die
+gemv_partition/10 rebuild                  617021d  sign-off (a)  --        --         --       0         0      12,118 um2 core
+gemv_partition/10 slew stage, first try    1af74ce  sign-off      +8.1      --         10.0     0         0      12,118 um2 core
+yellowfin_gemv/07-transition-layer         8158f09  global route  -177.6    --         -60.0    147       --     99,598 um2 die
+yellowfin_gemv/08-rebuild-pin-access       1af74ce  global route  -177.4    --         -50.6    199       --     99,598 um2 die
+yellowfin_gemv/08 detailed route           1af74ce  detail route  --        --         --       --        417    99,598 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
