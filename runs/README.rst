@@ -44,6 +44,7 @@ yellowfin_gemv/05-global-route-capacity    5bdfdc2  global route  --        --  
 yellowfin_gemv/06-review-rtl-global-route  a37ed87  global route  -1377.3   --         --       240       --     99,598 um2 die
 gemv_partition/10 rebuild                  617021d  sign-off (a)  --        --         --       0         0      12,118 um2 core
 gemv_partition/10 slew stage, first try    1af74ce  sign-off      +8.1      --         10.0     0         0      12,118 um2 core
+gemv_partition/10 two slew rounds          03293f0  sign-off      +7.3      --         5.9      0         0      12,118 um2 core
 yellowfin_gemv/07-transition-layer         8158f09  global route  -177.6    --         -60.0    147       --     99,598 um2 die
 yellowfin_gemv/08-rebuild-pin-access       1af74ce  global route  -177.4    --         -50.6    199       --     99,598 um2 die
 yellowfin_gemv/08 detailed route           1af74ce  detail route  --        --         --       --        417    99,598 um2 die

@@ -63,3 +63,43 @@ A second try with two rounds (dc50005) sized up clock buffers as well and
 then, in its second round, put a BUFx4f after a BUFx24 clock buffer; it was
 stopped before its route, and the stage no longer buffers a clock net or a
 net driven by a buffer (commit after dc50005).
+
+3. Sign-off (run 10, 03293f0)
+=============================
+
+The two rounds at 03293f0: the first resized nine drivers (among them the
+clock buffers ``clkbuf_2_2_0_u_blocks.next_clock``, BUFx12f to BUFx16f, and
+``clkbuf_split_15``, BUFx8 to BUFx10, for the two register clock pins at 54 ps
+at TT) and buffered the scan flip-flop's net, routing 22 nets again; the
+second resized two drivers (``clkbuf_2_2_0_u_blocks.next_clock`` to BUFx24)
+and left ``clkbuf_split_22/A`` and ``clkbuf_split_23/A`` alone, as the stage
+buffers no clock net. Both routes ended with 0 violations.
+``signoff run signoff/gemv_partition.toml -j 6 --record`` (excerpt in
+``10-signoff.txt``):
+
+==================================  ==========================================
+Figure                              Run 10
+==================================  ==========================================
+Verdict                             SIGNOFF OPEN: 26 groups pass, electrical open
+Setup (worst of modes, corners)     +7.3 ps (func, SS)
+Hold (worst of modes, corners)      +5.9 ps (FF)
+Data slew                           2 pins over 90 ps at every corner:
+                                    ``clkbuf_split_22/A`` 106.3 ps and
+                                    ``clkbuf_split_23/A`` 105.2 ps at SS
+Clock slew at TT                    41.0 ps, 0 of 4,535 pins over 50 ps
+Clock skew, insertion at SS         56.6 ps, 222 ps
+Port skew at SS                     40.3 ps (at most 47.2 ps)
+Static IR drop                      0.35% (VSS), 0.28% (VDD)
+Power (workload activity, TT)       54.75 mW
+DRC, LVS                            0 violations, pass
+Coverage, mutants                   100% lines and branches; 100%, 95% control
+Trunk wire on M5 and M6             88.0% (clock-layer report, at least 95%)
+==================================  ==========================================
+
+The two pins left are the far loads of the trunk net that
+``clkbuf_2_2_0_u_blocks.next_clock`` drives. They were over the limit before
+each round (91.1 and 90.7 ps in the first try's sign-off, after one size-up);
+the second round sized their driver up again and routed the net again, and
+they came out at 106 ps, so the new route of that trunk net is worse than
+the one it replaced. A clock repeater on that net, placed by the
+tree stage, is the fix that this run points to; it was not tried.
