@@ -9,19 +9,19 @@ five-SRAM activation buffer, sequencer and result merger, and the hardened parti
 `gemv_partition`, placed four times, each with two 64-lane row units and four
 partial-sum SRAMs.
 
-![gemv_partition after detailed routing (run 09 of the partition)](runs/gemv_partition/09-routed.png)
+![gemv_partition after detailed routing (run 10 of the partition)](runs/gemv_partition/10-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) passed from a clean clone at fdfc12a in 13 minutes. The
-partition is routed with GDS and views on the RTL with the review fixes and has had
-five full sign-off runs. The fifth (partition run 09 with the ECO of 9480d46) passes
-every group but one, gate simulation, equivalence, DRC, LVS, setup, hold, IR drop and
-clock slew among them, and misses the 90 ps slew limit on 47 pins (worst 178 ps). The top level
-is placed and its clock tree built on the partition's early views, and its global
-route ends at an overflow of 240, but the repair on that route did not finish (top
-run 06), so its detailed route, GDS and sign-off, and the flat checks, are open. Every
-miss is in `signoff/pending`. The table below gives each target against its measured
-figure and the run behind it; run records are under `runs/`.
+are in, and CI (`make ci`) passed from a clean clone at fdfc12a in 13 minutes. Both
+levels were rebuilt from the committed sources on a new machine. The partition is
+routed with GDS and views; its latest full sign-off (partition run 10, 03293f0) is
+OPEN: 26 groups pass, gate simulation, equivalence, DRC, LVS, setup (+7.3 ps),
+hold (+5.9 ps), IR drop and clock slew among them, and the electrical group misses
+the 90 ps slew limit on 2 pins of one clock trunk net (106 ps). The top is placed,
+its clock tree built and globally routed (overflow 199); its detailed route stalls
+near 420 violations (top run 08), and its ECO, GDS, sign-off and the flat checks are
+open. Every miss is in `signoff/pending`. The table below gives each target
+against its measured figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
 a failing test. The RTL changed once since, at 19d810b, for findings 13 to 15 of the
@@ -35,24 +35,24 @@ grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 
 | Target | Bar | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput (locked goal) | at least 508 weights per cycle | 511.95 | bench `+test=workload`, 4,096 x 4,096 3-bit layer; fifth partition sign-off (run 09, ECO of 9480d46) | met |
+| Throughput (locked goal) | at least 508 weights per cycle | 511.95 | bench `+test=workload`, 4,096 x 4,096 3-bit layer; partition sign-off of run 10 (03293f0) | met |
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 510.5 | bench `+test=rate`, same run | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.5% branches | signoff coverage, partition sign-off run 09 | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 31, 103, 109 argued in doc/verification.rst) | signoff mutants at 89d5350 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +3.8 ps; top -54.8 ps after its clock tree, -1,377 ps on the global route's estimate | fifth partition sign-off; top run 06 | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +10.6 ps (worst of both modes and three corners); top +9.0 ps after its tree | fifth partition sign-off; top run 06 | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 47 pins, worst 178 ps | fifth partition sign-off | open |
-| Clock transition | at most 50 ps | partition 49.1 ps at TT, 0 of 4,535 pins over | fifth partition sign-off | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 86.6% (277 um of trunk on M4, cause not found) | partition run 09 with the ECO of 9480d46, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | partition alone 220 ps at SS; top registers 730 ps on the global route's estimate | fifth partition sign-off; top run 06 | open (not measured flat) |
-| Skew, flat | at most 100 ps | partition alone 49 ps | fifth partition sign-off | open (not measured flat) |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, partition sign-off of run 10 (03293f0) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst) | signoff mutants, partition sign-off of run 10 | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.3 ps; top -47.6 ps after its clock tree, -177.4 ps on the global route's estimate | partition run 10 sign-off (03293f0); top run 08 (1af74ce) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.9 ps (worst of both modes and three corners); top +7.1 ps after its tree, -50.6 ps on the global route's estimate | partition run 10 sign-off; top run 08 | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 2 pins (clock trunk net), worst 106 ps; top 3,116 violators on the global route's estimate | partition run 10 sign-off; top run 08 | open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT, 0 of 4,535 pins over | partition run 10 sign-off | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 88.0% (cause not found) | partition run 10, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | partition alone 222 ps at SS; top registers 232 to 608 ps after the top's tree (run 06) | partition run 10 sign-off; top run 06 | open (not measured flat) |
+| Skew, flat | at most 100 ps | partition alone 56.6 ps; top registers 376 ps after the top's tree (gated branches not balanced) | partition run 10 sign-off; top run 06 | open (not measured flat) |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
-| Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 26d5093 | met |
-| Top channels | at most 12 um | 10.82 um | `make check-floorplan_sizes` at 26d5093 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.7 mW (workload activity, TT); top not routed | fifth partition sign-off | partition met, top open |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top not routed | fifth partition sign-off | partition met, top open |
+| Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
+| Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top not routed | partition run 10 sign-off | partition met, top open |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top's detailed route at about 420 violations | partition run 10 sign-off; top run 08 | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized | partition run 08, top run 06 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -73,8 +73,15 @@ Known weaknesses, beside the misses above:
   edge passes every test (`doc/verification.rst`).
 - A mutant draw with `--seed 2` left six survivors (14, 20, 91, 92, 95, 104) that have
   not been studied.
-- Over a partition the global router offers 4 of M7's 9 tracks a gcell, for a reason
-  not found (top run record 05).
+- Over a partition the global router offers 4 of M7's 9 tracks a gcell: it treats M7
+  as a transition layer over the partition's M6 obstruction. The top raises M7 by half
+  everywhere, so that elsewhere the router sees more M7 than there is (top run
+  record 07).
+- The top's tree leaves the registers behind clock gates early (232 ps against up to
+  608 ps at SS, top run 06): the balancing pass does not reach gated branches.
+- The partition's slew stage sizes up clock buffers, which moves its tree's balance a
+  little, and routes the nets it touched again; on one trunk net that route came out
+  worse (partition run record 10).
 
 ## Building and testing
 
