@@ -147,7 +147,9 @@ TOP_PARTITION_GDS := $(if $(TOP_VIEW_DEPS),,$(firstword $(wildcard $(TOP_FINAL_V
                                                                 build/gemv_partition/final.gds)))
 TOP_GDS_IN   := $(foreach flavour,L R,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
                 $(TOP_PARTITION_GDS)
-TOP_EMPTY    := fakeram_256x128$(if $(TOP_PARTITION_GDS),, gemv_partition)
+# The empty cells, as one pattern: the buffer SRAM, the partition's own
+# SRAM, which its GDS leaves empty too, and the placeholder partition
+TOP_EMPTY    := fakeram_256x128|fakeregfile_128x64$(if $(TOP_PARTITION_GDS),,|gemv_partition)
 
 # The technology file names its LEFs relative to the DEF's folder, so both
 # are given by their real path: the build folder is a link.
