@@ -45,6 +45,9 @@ if {[llength $missing]} {
 foreach flavour {L R SL} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set found [glob -nocomplain $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner_code}_nldm_2*]
+    # A newer copy of one FF library sits beside the platform's own; the
+    # platform's is the earliest, and the one that the flow and sign-off read
+    set found [lrange [lsort $found] 0 0]
     if {[llength $found] != 1} {
       puts "FLAT missing=library:${group}_${flavour}VT_$corner_code"
       exit 1

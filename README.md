@@ -17,10 +17,13 @@ levels were rebuilt from the committed sources on a new machine. The partition i
 routed with GDS and views; its latest full sign-off (partition run 10, 03293f0) is
 OPEN: 26 groups pass, gate simulation, equivalence, DRC, LVS, setup (+7.3 ps),
 hold (+5.9 ps), IR drop and clock slew among them, and the electrical group misses
-the 90 ps slew limit on 2 pins of one clock trunk net (106 ps). The top is placed,
-its clock tree built and globally routed (overflow 199); its detailed route stalls
-near 420 violations (top run 08), and its ECO, GDS, sign-off and the flat checks are
-open. Every miss is in `signoff/pending`. The table below gives each target
+the 90 ps slew limit on 2 pins of one clock trunk net (106 ps). The top is routed
+with GDS for the first time (top run 09), but its detailed route stalls at 423
+violations in the band west of the SRAM row and its ECO has not run, so its first
+full sign-off run fails on route shorts, IR drop, setup (-245 ps), hold, slew and
+clock slew, and on crossing entries that no longer match the routed netlist's
+names; its structure, placement, grid, macro, power, equivalence and RTL groups
+pass. The flat checks ran on these views and miss their targets. Every miss is in `signoff/pending`. The table below gives each target
 against its measured figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
@@ -41,18 +44,18 @@ grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, partition sign-off of run 10 (03293f0) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst) | signoff mutants, partition sign-off of run 10 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.3 ps; top -47.6 ps after its clock tree, -177.4 ps on the global route's estimate | partition run 10 sign-off (03293f0); top run 08 (1af74ce) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.9 ps (worst of both modes and three corners); top +7.1 ps after its tree, -50.6 ps on the global route's estimate | partition run 10 sign-off; top run 08 | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 2 pins (clock trunk net), worst 106 ps; top 3,116 violators on the global route's estimate | partition run 10 sign-off; top run 08 | open |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.3 ps; top -244.6 ps (no ECO); flat -278.7 ps | partition run 10 sign-off (03293f0); top run 09 sign-off (3a6435d); `checks/flat_timing.sh` on top run 09 | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.9 ps (worst of both modes and three corners); top -94.4 ps (shift), -43.5 ps (FF); flat -62.9 ps at SS | partition run 10 sign-off; top run 09 sign-off | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 2 pins (clock trunk net), worst 106 ps; top 4,861 pins, worst 607 ps (no ECO) | partition run 10 sign-off; top run 09 sign-off | open |
 | Clock transition | at most 50 ps | partition 41.0 ps at TT, 0 of 4,535 pins over | partition run 10 sign-off | partition met, top open |
 | Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 88.0% (cause not found) | partition run 10, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | partition alone 222 ps at SS; top registers 232 to 608 ps after the top's tree (run 06) | partition run 10 sign-off; top run 06 | open (not measured flat) |
-| Skew, flat | at most 100 ps | partition alone 56.6 ps; top registers 376 ps after the top's tree (gated branches not balanced) | partition run 10 sign-off; top run 06 | open (not measured flat) |
+| Insertion from the corner pin, flat | at most 600 ps | 726 ps flat; partition alone 222 ps at SS | `checks/clock_tree_flat.sh` on top run 09; partition run 10 sign-off | open |
+| Skew, flat | at most 100 ps | 196.7 ps flat (clock transition 417 ps at u_partition2's clock pin); partition alone 56.6 ps | `checks/clock_tree_flat.sh` on top run 09; partition run 10 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top not routed | partition run 10 sign-off | partition met, top open |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top's detailed route at about 420 violations | partition run 10 sign-off; top run 08 | partition met, top open |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 10.2% VDD, 24.3% VSS | partition run 10 sign-off; top run 09 sign-off | partition met, top open |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top 423 route violations, 67 shorts in LVS | partition run 10 sign-off; top run 09 | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized | partition run 08, top run 06 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
