@@ -30,7 +30,8 @@ TOP_ENV := LEVEL=yellowfin_gemv BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) PROJECT_ROOT=$
 
 
 .PHONY: FORCE top-placeholder top-synth top-floorplan top-place top-report top-picture top-bumps \
-        top-stitch top-cts top-grt top-route top-eco top-final top-gds top-views top-clock-layers
+        top-stitch top-cts top-grt top-route top-eco top-final top-gds top-views top-clock-layers \
+        top-routed-picture
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -193,3 +194,10 @@ $(TOP_BUILD)/layout.png: $(TOP_BUILD)/placed.odb flow/yellowfin_gemv/picture.tcl
 	@test -s $@
 
 top-picture: $(TOP_BUILD)/layout.png
+
+# Picture of the routed top, which the run records keep
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD=$(TOP_BUILD) PICTURE_SOURCE=final PICTURE_FILE=$@ openroad -gui \
+	  -no_init -no_splash -exit -log $(TOP_BUILD)/logs/routed_picture.log scripts/layout_picture.tcl
+
+top-routed-picture: $(TOP_BUILD)/routed.png

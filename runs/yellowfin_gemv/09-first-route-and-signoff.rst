@@ -48,3 +48,9 @@ The count stopped falling after the eighth iteration, so more iterations
 would not clear it; the demand of that band has to come down, by the
 floorplan of the band and the SRAM row, before the next route. That was not
 tried in this run.
+
+3. Picture
+==========
+
+``09-routed.png`` (``make top-routed-picture``): the partitions in their 2 x 2
+array, the band with the SRAM row at its east end along the north edge.
