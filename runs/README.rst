@@ -48,4 +48,5 @@ gemv_partition/10 two slew rounds          03293f0  sign-off      +7.3      --  
 yellowfin_gemv/07-transition-layer         8158f09  global route  -177.6    --         -60.0    147       --     99,598 um2 die
 yellowfin_gemv/08-rebuild-pin-access       1af74ce  global route  -177.4    --         -50.6    199       --     99,598 um2 die
 yellowfin_gemv/08 detailed route           1af74ce  detail route  --        --         --       --        417    99,598 um2 die
+yellowfin_gemv/09-first-route-and-signoff   3a6435d  sign-off      -244.6    --         -94.4    --        423    99,598 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
