@@ -23,7 +23,9 @@ violations in the band west of the SRAM row and its ECO has not run, so its firs
 full sign-off run fails on route shorts, IR drop, setup (-245 ps), hold, slew and
 clock slew, and on crossing entries that no longer match the routed netlist's
 names; its structure, placement, grid, macro, power, equivalence and RTL groups
-pass. The flat checks ran on these views and miss their targets. Every miss is in `signoff/pending`. The table below gives each target
+pass. That run's verdict is SIGNOFF FAIL because 15 groups that passed still had
+pending rows, removed since; it was not repeated. The flat checks ran on these
+views and miss their targets. Every miss is in `signoff/pending`. The table below gives each target
 against its measured figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
