@@ -13,7 +13,7 @@ command -v openroad >/dev/null || { echo "CHECK $name FAIL missing=openroad -"; 
 
 openroad -no_init -no_splash -exit checks/floorplan_sizes.tcl >"$out/run.log" 2>&1
 status=$?
-grep -E '^(build/|channel )' "$out/run.log"
+grep -E '^(build/|channel |logic region )' "$out/run.log"
 line=$(grep "^CHECK $name " "$out/run.log" | tail -1)
 if [ -z "$line" ]; then
   tail -5 "$out/run.log"

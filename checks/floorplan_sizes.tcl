@@ -104,17 +104,24 @@ if {[file readable build/gemv_partition/final.odb]} {
 # space between the north partitions and the SRAMs above them is the band's
 # own strip of standard cells (broadcast registers and drain collection,
 # doc/floorplan_top.rst), so an SRAM facing a partition is not a channel.
+# Nor is the gap between two SRAMs whose pin edges face each other (a
+# mirrored SRAM to the west of an unmirrored one, since the SRAMs have their
+# pins on the west edge): that is the band's logic region, which holds the
+# write, read and rotation logic that those pins serve (doc/floorplan_top.rst,
+# section 3.2). It is listed, with its width, but not measured as a channel.
 set path  [database yellowfin_gemv]
 set block [open_block $path yellowfin_gemv]
 set dbu   [$block getDefUnits]
 
 set macros {}
+set orientation [dict create]
 set partitions 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set box [$inst getBBox]
     lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set orientation [$inst getName] [$inst getOrient]
     if {[$master getName] eq "gemv_partition"} {
       incr partitions
     }
@@ -176,6 +183,15 @@ foreach first $macros {
       continue
     }
     set microns [expr {double($gap) / $dbu}]
+    if {$kinds eq {0 0} && $axis eq "x"} {
+      set west [expr {$ax0 < $bx0 ? $aname : $bname}]
+      set east [expr {$ax0 < $bx0 ? $bname : $aname}]
+      if {[dict get $orientation $west] eq "MY" && [dict get $orientation $east] eq "R0"} {
+        puts [format "logic region %-8.3f um between %s and %s, their pins facing it" \
+                $microns $west $east]
+        continue
+      }
+    }
     incr channels
     puts [format "channel %-8.3f um between %s and %s" $microns $aname $bname]
     set widest [expr {max($widest, $microns)}]

@@ -61,6 +61,7 @@ check-bad-slvt_share:
 
 check-bad-floorplan_sizes:
 	$(call expect_failure,floorplan_sizes,FLOORPLAN_SIZES_CASE=$(CHECK_CASES)/floorplan_sizes_faults.tcl,^channel 1[3-9]\.[0-9]+ +um between u_partition0 and u_partition2)
+	$(call expect_failure,floorplan_sizes,FLOORPLAN_SIZES_CASE=$(CHECK_CASES)/floorplan_sizes_sram_gap.tcl,^channel 15\.[0-9]+ +um between u_buffer/g_macro.+0.+ and u_buffer/g_macro.+1)
 
 check-bad-clock_tree_flat:
 	$(call expect_failure,clock_tree_flat,CLOCK_TREE_CASE=$(CHECK_CASES)/clock_tree_late.tcl,^CHECK clock_tree_flat FAIL insertion=([7-9][0-9][0-9]|[0-9]{4}))

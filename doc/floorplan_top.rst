@@ -121,30 +121,49 @@ channel keeps 6.48 um of rows for the top's buffers.
 
 The five ``fakeram_256x128`` (16.72 by 84 um) are sorted by instance name, which
 puts ``g_macro[0]`` to ``g_macro[4]`` and block bits 0 to 639 in order from west
-to east. They hang from the core's north edge side by side, 10.8 um apart, in R0
-so that their pins (all on the west edge, on M4) face west, and the row ends one
-halo short of the core's east edge. The band's logic then lies in one piece west
-of the row. The SRAMs start at x = 273.888 um and their bottom edge is at
-y = 174.960 um.
+to east. They hang from the core's north edge, 10.8 um apart, in two groups
+whose pins face each other. An SRAM has all its pins on its west edge, on M4.
 
-Over an SRAM, M6 is the only horizontal signal layer, and the write and read
-data of every SRAM but the first crosses the first one there. In top run 09
-the global router filled M6 over it to the last track and the detailed route
-stalled at 423 violations over it. The placement stage therefore blocks M6 in
-a 1.08 um band in the middle of each gap between the M6 supply straps over
-every SRAM, a fifth of the layer, so that the global route sends the rest of
-those nets along the strip under the row and up the channels between the
-SRAMs.
+==================  ===========  ===========  =============================
+SRAMs               Orientation  Pins face    West edge (um)
+==================  ===========  ===========  =============================
+``g_macro[0..1]``   MY           East         121.662, 149.202
+``g_macro[2..4]``   R0           West         328.914, 356.454, 383.940
+==================  ===========  ===========  =============================
 
-The top's units are not fenced, with one exception. The west column's copy of
-the broadcast register (``u_broadcast/west_block``, 640 flip-flops) is held in a
-region in the strip over the north-west partition's block pins, from 10 um west
-of the first pin to 10 um east of the last, because the placer put it beside
-the SRAMs, 230 um from its column, where its path to the south-west partition
-missed setup by 245 ps (top run 09). The long horizontal run then falls in the
+The west group starts 108 um east of the core's west edge
+(``sram_west_offset``), which leaves the band's west end to the ingress, the
+crossing FIFO and the result merger beside the west pins. The east group ends
+one halo short of the core's east edge. The 160 um between the groups is the
+band's logic region: the rotation unit, the SRAMs' write and read registers
+and the read pipeline, which all the SRAM pins face. Their bottom edge is at
+y = 174.960 um. The gap on the pin side of each SRAM holds its own registers
+and hold buffers. This region is not a channel in the sense of the channel
+limit, and the channel check lists it apart (section 7).
+
+Until top run 10 the five SRAMs stood in one row at the east end, all facing
+west, so the write and read data of the four SRAMs east of the first crossed
+the first on M6, the only horizontal signal layer over an SRAM. The detailed
+route stalled over that SRAM's pins in top runs 09 and 10 (423 and 375
+violations, 329 of the latter within 20 um of its west edge). In two groups
+no SRAM carries the data of more than two others.
+
+The placement stage also blocks M6 in a 1.08 um band in the middle of each gap
+between the M6 supply straps over every SRAM, a fifth of the layer, so that
+the global route sends part of the SRAM data along the strip under the SRAMs.
+
+The top's units are not fenced. Each column's copy of the broadcast register
+(``u_broadcast/west_block`` and ``u_broadcast/east_block``, 640 flip-flops
+each) is set before global placement in the strip's lowest ten rows, each
+flip-flop over its own ``block_data`` pin of the column's north partition, and
+held there through global placement. Left to the placer, the west copy went
+beside the SRAMs, 230 um from its column, and its path to the south-west
+partition missed setup by 245 ps (top run 09); the east copy stood up to
+100 um from its pins, and its path to the south-east partition missed by
+281 ps before the ECO (top run 10). The long horizontal run then falls in the
 cycle from the SRAMs' read register. Legalization may move a cell by up to
 60 um across and 100 um along the rows, since repair buffers on nets over the
-north-west partition must pass the region to reach the band.
+north partitions must pass the strip to reach the band.
 
 Every macro is fixed, and the macro stage stops on a macro outside the core,
 off the manufacturing grid or the site and row grid, or overlapping another.
@@ -319,8 +338,14 @@ the corner, one where the trunk turns west, one over the east column and one
 in the middle of the band. Each partition has a tap buffer over its column.
 The east column's taps hang from the buffer over it and the west column's from
 the middle one, so that no partition pin sees more trunk stages than its
-distance from the corner needs. The south row's taps reach their pins on M7
-over the north row. Trunk nets and the tree's upper levels are routed on M6 and
+distance from the corner needs. A north-row tap stands on the trunk line over
+its partition's clock pin. A south-row tap stands in the channel between the
+rows, one row above the south partition's halo and over its clock pin, and its
+input comes down on M7 over the north row. Until top run 10 the south row's
+taps stood on the trunk line too, and the 80 um of M7 between tap and pin gave
+a clock transition of 293 ps at the south-east partition's pin. Delay buffers
+that balance a south-row tap stand on the trunk line above it, not in the
+channel. Trunk nets and the tree's upper levels are routed on M6 and
 M7, and leaf nets on the signal layers.
 
 Every ``core_clk`` register of the top loads through an enable, so the top's

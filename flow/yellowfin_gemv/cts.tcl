@@ -159,20 +159,36 @@ set east_net   [clock_buffer clk_trunk_east $trunk_master [column_x [dict get $c
                   $trunk_y $turn_net]
 set middle_net [clock_buffer clk_trunk_middle $trunk_master $middle_x $trunk_y $east_net]
 
-# One tap buffer for each partition. The south row's tap drives its pin on
-# M7 over the north row.
+# One tap buffer for each partition. The north row's tap stands on the trunk
+# line over its pin. The south row's tap stands in the channel between the
+# rows, just above its pin, and its input comes down on M7 over the north
+# row: driven from the trunk line, the 80 um of wire to the pin came after
+# the tap, and the south-east partition's clock pin saw a transition of
+# 293 ps (top run record 10).
 set taps [dict create]
+set row_dbu [expr {round($row_height * $dbu)}]
 dict for {column pins} $columns {
   set x      [column_x $pins]
   set feed   [expr {$column eq "east" ? $east_net : $middle_net}]
   set offset 0
   foreach iterm $pins {
     set partition [[$iterm getInst] getName]
-    set tap_net [clock_buffer clk_tap_$partition $tap_master [expr {$x + $offset}] \
-                   [expr {$trunk_y + round($row_height * $dbu)}] $feed]
+    set partition_box [[$iterm getInst] getBBox]
+    if {[$partition_box yMax] < $band_south} {
+      set pin_box [$iterm getBBox]
+      set tap_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$tap_master getWidth] / 2}]
+      set tap_y [expr {[$partition_box yMax] + round($macro_halo * $dbu) + $row_dbu}]
+      set tap_y [expr {[$core yMin] + (($tap_y - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+      puts [format "Tap of %s in the channel at (%.3f, %.3f) um" $partition \
+              [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+    } else {
+      set tap_x [expr {$x + $offset}]
+      set tap_y [expr {$trunk_y + $row_dbu}]
+      set offset [expr {$offset + round(2 * $dbu)}]
+    }
+    set tap_net [clock_buffer clk_tap_$partition $tap_master $tap_x $tap_y $feed]
     $iterm connect $tap_net
     dict set taps $partition [$block findInst clk_tap_$partition]
-    set offset [expr {$offset + round(2 * $dbu)}]
   }
 }
 
@@ -279,7 +295,7 @@ proc arrivals {pins} {
 }
 
 proc delay_ahead {name insts} {
-  global block delay_master dbu row_height
+  global block delay_master dbu row_height trunk_y
   set first [lindex $insts 0]
   set net   [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -290,8 +306,18 @@ proc delay_ahead {name insts} {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $net
   }
+  # A delay buffer stands two rows above the cell that it feeds. Ahead of a
+  # south-row tap, which stands in the channel between the rows, it stands
+  # on the trunk line over the tap instead: a chain of seven in the channel
+  # filled its width over 12 rows and the channel's horizontal tracks
+  # overflowed there at the global route.
   lassign [$first getLocation] x y
-  $buffer setLocation $x [expr {$y + round(2 * $row_height * $dbu)}]
+  if {$y < $trunk_y} {
+    set y [expr {$trunk_y + round(2 * $row_height * $dbu)}]
+  } else {
+    set y [expr {$y + round(2 * $row_height * $dbu)}]
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
 

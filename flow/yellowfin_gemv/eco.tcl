@@ -57,8 +57,8 @@ if {![violations]} {
 # ----------------------------------------------------------------------------
 # The repair is the partition ECO's (flow/stages/eco.tcl): it reads the
 # extracted parasitics, fixes what fails and a little more, and legalizes
-# only the cells that it added or resized. Only their nets are routed
-# again, as in the partition's slew stage.
+# only the cells that it added or resized. The whole top is then routed
+# again (below).
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -110,39 +110,23 @@ foreach inst [$block getInsts] {
 }
 puts "Cells new, resized or moved: $touched"
 
-# The incremental route takes as changed the nets of each cell that moves
-# once it has started, so every touched cell is set down again where it is.
-global_route -start_incremental -allow_congestion
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] ||
-      [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setLocation {*}[$inst getLocation]
+# The whole design is routed again from a new global route. On top run 10,
+# an incremental route of the 8,391 nets of the touched cells stopped twice,
+# at the same place, after its fourth iteration with a broken net
+# (DRT-0206, "1 pin not visited" on a net of the broadcast unit that the
+# repair had not touched). Destroying every signal wire and keeping only the
+# guides is the remedy that is known to hold on this kit; it costs a full
+# detailed route.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-
-# Only the nets of the new, resized and moved cells are routed again, and
-# every other wire stays, so that the parasitics that the repair read still
-# hold for them: on the partition each full reroute moved slews by more than
-# the repair's margin, while its slew stage, which routes only the touched
-# nets, ended clean (partition run record 10).
-set rerouted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-puts "Nets to route again: $rerouted"
-global_route -end_incremental -allow_congestion
+puts "Signal wires destroyed: $destroyed"
+global_route -congestion_iterations 15 -allow_congestion \
+  -congestion_report_file $build/logs/eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Fill and route
@@ -155,12 +139,14 @@ foreach master $fill_masters {
 }
 filler_placement $fill_cells
 global_connect
+# Kept, so that a route that fails can be started again without the repair
+write_db $build/eco_repaired.odb
 
 # The detailed router takes its layers from here, and M8 is for power only
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
-# The route of the whole top stopped falling after its eighth iteration
-# (top run records 08 and 09), so this one stops after fifteen.
+# The route of the whole top was still falling at its tenth iteration (top
+# run record 10), so this one stops after fifteen.
 detailed_route \
   -droute_end_iter 15 \
   -output_drc $build/logs/eco_violations.rpt \

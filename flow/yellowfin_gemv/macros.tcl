@@ -103,21 +103,45 @@ foreach inst $partitions {
 # Buffer SRAMs
 # ----------------------------------------------------------------------------
 # Sorted by name, the SRAMs hold block bits 0 to 639 from west to east. They
-# hang from the core's north edge at its east end, with their pins facing
-# west, so that the band's logic lies in one piece west of them and no net
-# has to cross the row. The gap west of each SRAM holds its write and read
-# registers and its hold buffers.
+# hang from the core's north edge in two groups that face each other, so that
+# the band's SRAM logic lies between them. The west group (the first
+# $sram_west_count) is mirrored, with its pins facing east, and starts
+# $sram_west_offset um east of the core's west edge, which leaves the band's
+# west end to the ingress and result logic beside the west pins. The east
+# group stays in R0, its pins facing west, and ends one halo short of the
+# core's east edge. The gap on the pin side of each SRAM holds its write and
+# read registers and its hold buffers. In one row facing west (top runs 06
+# to 10), the data of the four SRAMs east of the first crossed it on M6, and
+# the detailed route stalled there (top run records 09 and 10); in two groups
+# no SRAM carries the data of more than two others.
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 set sram_width  [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
+if {$sram_west_count < 1 || $sram_west_count >= [llength $srams]} {
+  error "sram_west_count $sram_west_count leaves a group of the [llength $srams] SRAMs empty"
+}
+set west_group [lrange $srams 0 [expr {$sram_west_count - 1}]]
+set east_group [lrange $srams $sram_west_count end]
 
-set span [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $sram_channel}]
-set x    [expr {$core_x + $core_width - $macro_halo - $span}]
-set y    [expr {$core_y + floor(($core_top - $sram_height - $core_y) / $row_height) * $row_height}]
-foreach inst $srams {
-  set x_snapped [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
-  place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation R0 -exact
-  set x [expr {$x + $sram_width + $sram_channel}]
+proc group_span {count} {
+  global sram_width sram_channel
+  return [expr {$count * $sram_width + ($count - 1) * $sram_channel}]
+}
+
+set y [expr {$core_y + floor(($core_top - $sram_height - $core_y) / $row_height) * $row_height}]
+set west_x [expr {$core_x + $sram_west_offset}]
+set east_x [expr {$core_x + $core_width - $macro_halo - [group_span [llength $east_group]]}]
+if {$west_x + [group_span [llength $west_group]] + 2 * $macro_halo > $east_x} {
+  error "the west SRAM group reaches the east group"
+}
+foreach {group orientation x} [list $west_group MY $west_x $east_group R0 $east_x] {
+  foreach inst $group {
+    set x_snapped [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x_snapped $y] \
+      -orientation $orientation -exact
+    puts [format "SRAM %s at %.3f %.3f %s" [$inst getName] $x_snapped $y $orientation]
+    set x [expr {$x + $sram_width + $sram_channel}]
+  }
 }
 
 # The common checks cover both kinds

@@ -83,69 +83,86 @@ foreach inst [$block getInsts] {
 puts "M6 blockages over the SRAM row: $m6_count"
 
 # ----------------------------------------------------------------------------
-# West column's broadcast register
+# Broadcast registers
 # ----------------------------------------------------------------------------
 # The placer put the west column's copy of the broadcast register beside the
 # SRAMs at the east end of the band, so each bit crossed 230 um of band and
 # then ran down to both partitions of the west column in one cycle (setup
-# -244.6 ps, top run record 09). Each of its flip-flops is set over its own
-# block pin of the north-west partition, in the strip's lowest rows, and held
-# there through global placement, so the long horizontal run falls to the
-# cycle from the SRAMs' read register. Consecutive bits step through ten rows,
-# which puts flip-flops of one row 1.44 um apart. A placement region did this
-# job in a first try, but legalization then kept every other cell out of the
-# strip and put the repair buffers of the nets over that partition into the
-# channel between the rows, where the global route overflowed (top run record
-# 10).
+# -244.6 ps, top run record 09). Each column's copy is therefore set over the
+# block pins of its north partition, each flip-flop over its own pin, in the
+# strip's lowest rows, and held there through global placement, so the long
+# horizontal run falls to the cycle from the SRAMs' read register.
+# Consecutive bits step through ten rows, which puts flip-flops of one row
+# 1.44 um apart. A placement region did this job in a first try, but
+# legalization then kept every other cell out of the strip and put the
+# repair buffers of the nets over that partition into the channel between
+# the rows, where the global route overflowed (top run record 10). The east
+# column's copy, left to the placer in top run 10, sat up to 100 um from its
+# pins, and its path to the south-east partition missed setup by 281 ps
+# before the ECO (top run record 10).
 set dbu        [$block getDefUnits]
 set core       [$block getCoreArea]
 set middle_x   [expr {([$core xMin] + [$core xMax]) / 2}]
-set west_north ""
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $block_masters [[$inst getMaster] getName]] < 0 ||
-      [[$inst getBBox] xMax] > $middle_x} {
-    continue
-  }
-  if {$west_north eq "" || [[$inst getBBox] yMin] > [[$west_north getBBox] yMin]} {
-    set west_north $inst
-  }
-}
-set pin_x [dict create]
-foreach iterm [$west_north getITerms] {
-  if {[regexp {^block_data\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
-    set box [$iterm getBBox]
-    dict set pin_x $bit [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-}
-
 set site       [expr {round($site_width * $dbu)}]
 set row        [expr {round($row_height * $dbu)}]
-set first_row  [expr {[[$west_north getBBox] yMax] + round($macro_halo * $dbu)}]
-set first_row  [expr {[$core yMin] + (($first_row - [$core yMin] + $row - 1) / $row) * $row}]
 set registers  {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_broadcast/west_block\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] &&
-      [[$inst getMaster] isSequential]} {
-    if {![dict exists $pin_x $bit]} {
-      error "no block_data\[$bit\] pin on [$west_north getName] for [$inst getName]"
+
+foreach column {west east} {
+  # The north partition of the column
+  set north_partition ""
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $block_masters [[$inst getMaster] getName]] < 0} {
+      continue
     }
-    lappend registers [list [dict get $pin_x $bit] $inst]
+    set centre_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    if {($column eq "west") != ($centre_x < $middle_x)} {
+      continue
+    }
+    if {$north_partition eq "" ||
+        [[$inst getBBox] yMin] > [[$north_partition getBBox] yMin]} {
+      set north_partition $inst
+    }
   }
+  if {$north_partition eq ""} {
+    error "no partition in the $column column"
+  }
+  set pin_x [dict create]
+  foreach iterm [$north_partition getITerms] {
+    if {[regexp {^block_data\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      set box [$iterm getBBox]
+      dict set pin_x $bit [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+
+  set first_row [expr {[[$north_partition getBBox] yMax] + round($macro_halo * $dbu)}]
+  set first_row [expr {[$core yMin] + (($first_row - [$core yMin] + $row - 1) / $row) * $row}]
+  set column_registers {}
+  set register_pattern [format {^u_broadcast/%s_block\\?\[([0-9]+)\\?\]} $column]
+  foreach inst [$block getInsts] {
+    if {[regexp $register_pattern [$inst getName] -> bit] &&
+        [[$inst getMaster] isSequential]} {
+      if {![dict exists $pin_x $bit]} {
+        error "no block_data\[$bit\] pin on [$north_partition getName] for [$inst getName]"
+      }
+      lappend column_registers [list [dict get $pin_x $bit] $inst]
+    }
+  }
+  if {[llength $column_registers] == 0} {
+    error "no $column broadcast registers found"
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $column_registers] {
+    lassign $entry x inst
+    set x [expr {$x - [[$inst getMaster] getWidth] / 2}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+    $inst setLocation $x [expr {$first_row + ($index % 10) * $row}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "%s broadcast register: %d flip-flops set over %s from %.3f um up" \
+          $column $index [$north_partition getName] [expr {double($first_row) / $dbu}]]
+  set registers [concat $registers $column_registers]
 }
-if {[llength $registers] == 0} {
-  error "no west broadcast registers found"
-}
-set index 0
-foreach entry [lsort -integer -index 0 $registers] {
-  lassign $entry x inst
-  set x [expr {$x - [[$inst getMaster] getWidth] / 2}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
-  $inst setLocation $x [expr {$first_row + ($index % 10) * $row}]
-  $inst setPlacementStatus FIRM
-  incr index
-}
-puts [format "West broadcast register: %d flip-flops set from %.3f um up" $index \
-        [expr {double($first_row) / $dbu}]]
 
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

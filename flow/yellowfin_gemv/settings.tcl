@@ -70,6 +70,11 @@ set asynchronous_ports  {core_rst_n ingress_rst_n}
 # ----------------------------------------------------------------------------
 set macro_halo          2.16
 set sram_channel        10.8
+# The SRAMs stand in two groups that face each other (macros.tcl): the first
+# sram_west_count mirrored, from sram_west_offset um east of the core's west
+# edge, and the rest at the east end.
+set sram_west_count     2
+set sram_west_offset    108.0
 set sram_m6_blockage    1.08
 
 # ----------------------------------------------------------------------------
