@@ -14,10 +14,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
 
 # In top run 08 the violations fell to 426 by the ninth iteration and then
-# stayed between 417 and 426, at seven minutes an iteration on 8 threads,
-# so the route stops after ten iterations, keeps its database and leaves the
-# rest to the ECO's route or to the sign-off list.
-set end_iterations 10
+# stayed between 417 and 426, at seven minutes an iteration on 8 threads;
+# in top run 10 they were at 375 after the tenth. Since the ECO destroys every
+# signal wire and routes the whole top again (eco.tcl), this route serves
+# only the extraction that drives the ECO's repair, so it stops after its
+# fourth iteration, once the first passes have settled the wire lengths and
+# layers, keeps its database and leaves the rest to the ECO's route.
+set end_iterations 4
 
 detailed_route \
   -droute_end_iter      $end_iterations \
