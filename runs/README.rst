@@ -19,7 +19,10 @@ top's setup and hold from run 07 on. (a) electrical group alone: 17 data pins
 over 90 ps. The top's run 08 detailed route was stopped at its twelfth
 iteration with 417 to 426 violations; its DRC figure is the route's own. Run
 10's detailed-route slacks are read on that route's extracted parasitics at
-the start of its ECO, which the end of the session stopped.
+the start of its ECO, whose incremental route stopped with a broken net
+(DRT-0206), as are run 11's; run 11's ECO repair row is read on the repair's
+own parasitics (extracted for the nets that it did not touch, estimated for
+the rest), before the ECO's route.
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -52,9 +55,13 @@ yellowfin_gemv/08-rebuild-pin-access       1af74ce  global route  -177.4    --  
 yellowfin_gemv/08 detailed route           1af74ce  detail route  --        --         --       --        417    99,598 um2 die
 yellowfin_gemv/09-first-route-and-signoff  3a6435d  sign-off      -244.6    --         -94.4    --        423    99,598 um2 die
 gemv_partition/11-clock-eco                0a98770  sign-off      +7.6      --         5.3      0         0      12,118 um2 core
-yellowfin_gemv/10 region, global route    e32355b  global route  -299.5    -13,897    -62.2    508       --     108,407 um2 die
+yellowfin_gemv/10 region, global route     e32355b  global route  -299.5    -13,897    -62.2    508       --     108,407 um2 die
 yellowfin_gemv/10-floorplan-grid-eco       b8a1086  global route  -156.3    -29,601    -61.2    253       --     108,407 um2 die
 yellowfin_gemv/10 detailed route           b8a1086  detail route  -280.8    --         -79.5    --        375    108,407 um2 die
-yellowfin_gemv/10 ECO (stopped)            ef92aed  ECO           --        --         --       --        --     108,407 um2 die
+yellowfin_gemv/10 ECO (DRT-0206)           ef92aed  ECO           --        --         --       --        --     108,407 um2 die
+yellowfin_gemv/11 tap chain in channel     (none)   global route  -216.8    --         -94.8    317       --     108,407 um2 die
+yellowfin_gemv/11-facing-srams             99a94b1  global route  -208.5    -38,347    -34.4    222       --     108,407 um2 die
+yellowfin_gemv/11 detailed route           31fa5dc  detail route  -217.3    -71,789    -52.2    --        2,681  108,407 um2 die
+yellowfin_gemv/11 ECO repair               99a94b1  ECO           -77.4     -3,245     +1.0     --        --     108,407 um2 die
 gemv_partition/12 sign-off                 b8a1086  sign-off      +7.6      --         5.3      0         0      12,118 um2 core
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

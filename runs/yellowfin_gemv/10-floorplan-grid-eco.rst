@@ -156,9 +156,20 @@ top of the list; the east column and the clock taps of the south row remain.
 The repair inserted 6,489 buffers in 5,198 nets for slew, resized 2,574 cells
 for setup, inserted 416 hold buffers, and left 9,974 cells new, resized or
 moved and 8,391 wires to route again. Its detailed route read 24,939, 2,784
-and 1,870 violations in its first three iterations; the session ended during
-the fourth (1,184 at 90%), and the run stopped with it before writing a
-database. No figure after the repair was measured.
+and 1,870 violations in its first three iterations, and 919 at the end of
+the fourth. The router then left its iterations and stopped in its post
+processing with a broken net, before any database was written::
+
+    Error: u_broadcast/net62996 1 pin not visited #guides = 18
+    Error: checkConnectivity break, net u_broadcast/net62996
+    [ERROR DRT-0206] checkConnectivity error.
+
+This record first put the stop down to the end of the session. The same ECO,
+run again from the same database in the next session, stopped at the same
+point with the same net, so the incremental route itself fails here. No
+figure after the repair was measured. The ECO now destroys every signal wire
+after its repair and routes the whole top again from a new global route
+(top run record 11).
 
 7. Not run
 ==========
