@@ -12,7 +12,7 @@ partial-sum SRAMs.
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) passed from a clean clone at c3dcfdd in 12 minutes. The
+are in, and CI (`make ci`) passed from a clean clone at a2e6657 in 14 minutes. The
 partition is routed with GDS and views, and its latest full sign-off (partition run
 12, b8a1086, with its supply pins written in pieces) is SIGNOFF PASS: all 27 groups
 that apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps),
