@@ -2,9 +2,11 @@
 # drt.tcl
 # Top detailed route
 # ----------------------------------------------------------------------------
-# As the partition's stage, but a route that ends with violations is kept
-# as routed_violations.odb for the ECO to start from by hand, while the
-# stage still fails and writes no routed.odb.
+# The route before the ECO. The ECO destroys every signal wire and routes
+# the whole top again (eco.tcl), so this route serves only the extraction
+# that drives the ECO's repair: it is kept as routed.odb with the
+# violations that it leaves, which the log counts, and the ECO's own route
+# is the one that must end clean.
 
 source flow/stages/kit.tcl
 read_db $build/grt.odb
@@ -29,11 +31,7 @@ detailed_route \
   -verbose              1
 
 set violations [detailed_route_num_drvs]
-puts "Detailed route violations: $violations"
-if {$violations > 0} {
-  write_db $build/routed_violations.odb
-  error "detailed route left $violations violations (database kept as routed_violations.odb)"
-}
+puts "Detailed route violations: $violations (left to the ECO's route)"
 
 check_placement -verbose
 global_connect

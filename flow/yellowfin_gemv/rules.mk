@@ -23,9 +23,10 @@ TOP_FINAL_VIEWS ?= build/gemv_partition/views
 # a run so made names it in its record.
 TOP_FINAL_SOURCE ?= eco
 
-# The ECO takes the detailed route's database. TOP_ECO_SOURCE=routed_violations
-# takes the one that a route stopped with violations keeps, so that the ECO's
-# own route works on them as well; a run so made names it in its record.
+# The ECO takes the detailed route's database, which keeps the violations
+# that its four iterations leave, since the ECO routes the whole top again.
+# TOP_ECO_SOURCE names another database of the build folder to start from;
+# a run so made names it in its record.
 TOP_ECO_SOURCE ?= routed
 
 # The SDC reads the grade file, which takes its derates from the corner named
