@@ -369,14 +369,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
-# The last repair before the route runs on placement estimates, which read
-# routed nets short: after a repair here without margin, top run 11's
-# extracted route had 4,366 slew violations, and the ECO then placed 5,717
-# buffers and resized 1,887 cells in a routed, congested top, whose full
-# route converged slowly (top run record 11). The repair therefore keeps the
-# ECO's own margins, so that the placer and the global route see those
-# buffers.
-repair_design -slew_margin $estimate_slew_margin -cap_margin $estimate_cap_margin
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent

@@ -137,10 +137,6 @@ set cts_cluster_diameter  30
 set setup_margin          10
 set hold_margin           10
 set hold_buffer_percent   40
-# Slew and capacitance margins (percent of the limit) of the tree stage's
-# repair on placement estimates, the ECO's own (cts.tcl)
-set estimate_slew_margin  20
-set estimate_cap_margin   20
 
 # ----------------------------------------------------------------------------
 # Fill
