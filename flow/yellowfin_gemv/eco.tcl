@@ -57,11 +57,29 @@ if {![violations]} {
 # ----------------------------------------------------------------------------
 # The repair is the partition ECO's (flow/stages/eco.tcl): it reads the
 # extracted parasitics, fixes what fails and a little more, and legalizes
-# only the cells that it added or resized. The whole top is then routed
-# again (below).
+# only the cells that it added or resized. The nets that it changed are
+# then routed again (below).
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [pin_names $net]
+  }
 }
 
 set eco_setup_margin 10
@@ -100,32 +118,71 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set touched 0
+# Only the nets that the repair changed are routed again. Top run 10's
+# incremental route took the nets of the new, resized and moved cells alone,
+# and stopped after its fourth iteration on a broken net that no such cell
+# touched (DRT-0206, "1 pin not visited"): buffer removal, pin swaps and gate
+# cloning change a net's pins while its cells stay. Run 11 destroyed every
+# signal wire instead, and its full route converged slowly (11,424
+# violations after seven iterations). Each net's pins are therefore
+# compared with those before the repair, and a changed net is routed again
+# with the nets of the touched cells. Its driver is set down again, so that
+# the global router takes it as changed too.
+set touched_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] ||
       [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr touched
+    lappend touched_insts $inst
   }
 }
-puts "Cells new, resized or moved: $touched"
-
-# The whole design is routed again from a new global route. On top run 10,
-# an incremental route of the 8,391 nets of the touched cells stopped twice,
-# at the same place, after its fourth iteration with a broken net
-# (DRT-0206, "1 pin not visited" on a net of the broadcast unit that the
-# repair had not touched). Destroying every signal wire and keeping only the
-# guides is the remedy that is known to hold on this kit; it costs a full
-# detailed route.
-set destroyed 0
+puts "Cells new, resized or moved: [llength $touched_insts]"
+set changed_nets {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [pin_names $net]} {
+    lappend changed_nets $net
+  }
+}
+
+global_route -start_incremental -allow_congestion
+foreach inst $touched_insts {
+  $inst setLocation {*}[$inst getLocation]
+}
+foreach net $changed_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $inst setLocation {*}[$inst getLocation]
+    }
+  }
+}
+
+set reroute [dict create]
+foreach inst $touched_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net $changed_nets {
+  dict set reroute [$net getName] $net
+}
+set destroyed 0
+foreach net [dict values $reroute] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "Signal wires destroyed: $destroyed"
-global_route -congestion_iterations 15 -allow_congestion \
+puts "Nets with changed pins: [llength $changed_nets]"
+puts "Nets routed again: [dict size $reroute], wires destroyed: $destroyed"
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/logs/eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
