@@ -22,7 +22,9 @@ iteration with 417 to 426 violations; its DRC figure is the route's own. Run
 the start of its ECO, whose incremental route stopped with a broken net
 (DRT-0206), as are run 11's; run 11's ECO repair row is read on the repair's
 own parasitics (extracted for the nets that it did not touch, estimated for
-the rest), before the ECO's route.
+the rest), before the ECO's route. (b) run 13's sign-off is of its route
+before the ECO (``TOP_FINAL_SOURCE=routed``), whose four iterations end with
+violations by design.
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -64,4 +66,8 @@ yellowfin_gemv/11-facing-srams             99a94b1  global route  -208.5    -38,
 yellowfin_gemv/11 detailed route           31fa5dc  detail route  -217.3    -71,789    -52.2    --        2,681  108,407 um2 die
 yellowfin_gemv/11 ECO repair               99a94b1  ECO           -77.4     -3,245     +1.0     --        --     108,407 um2 die
 gemv_partition/12 sign-off                 b8a1086  sign-off      +7.6      --         5.3      0         0      12,118 um2 core
+yellowfin_gemv/13a margins in tree stage   3c8b048  global route  -1229.0   -298,807   -124.6   1,975     --     108,407 um2 die
+gemv_partition/13 rebuild                  38846a4  sign-off      +7.6      --         5.3      0         0      12,118 um2 core
+yellowfin_gemv/13 rebuild                  38846a4  global route  -208.5    -38,347    -34.4    222       --     108,407 um2 die
+yellowfin_gemv/13-rebuild-incremental-eco  38846a4  sign-off (b)  -217.3    --         -138.5   --        2,691  108,407 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

@@ -37,7 +37,7 @@ TOP_ENV := LEVEL=yellowfin_gemv BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) PROJECT_ROOT=$
 
 
 .PHONY: FORCE top-placeholder top-synth top-floorplan top-place top-report top-picture top-bumps \
-        top-stitch top-cts top-grt top-route top-eco top-final top-gds top-views top-clock-layers \
+        top-stitch top-cts top-grt top-route top-eco top-eco-route top-final top-gds top-views top-clock-layers \
         top-routed-picture
 FORCE:
 
@@ -117,6 +117,12 @@ $(eval $(call top_stage,flow/yellowfin_gemv/grt.tcl,cts.odb,grt.odb,$(TOP_SDC) $
 $(eval $(call top_stage,flow/yellowfin_gemv/drt.tcl,grt.odb,routed.odb))
 $(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,$(TOP_ECO_SOURCE).odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef,$(TOP_FINAL_VIEWS)))
 $(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef
+
+# A restart of the ECO's route from the database that the ECO writes before
+# its route, for a route that stopped on a pin without access point
+# (DRT-1231). TOP_FINAL_SOURCE=eco_routed takes its database.
+$(eval $(call top_stage,flow/yellowfin_gemv/eco_route.tcl,eco_repaired.odb,eco_routed.odb,$(TOP_BUILD)/logs/eco.log))
+top-eco-route: $(TOP_BUILD)/eco_routed.odb
 $(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,$(TOP_FINAL_SOURCE).odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER),$(TOP_FINAL_VIEWS)))
 
 top-floorplan: $(TOP_BUILD)/taps.odb

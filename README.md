@@ -11,30 +11,29 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
+![yellowfin_gemv, route before the ECO (top run 13)](runs/yellowfin_gemv/13-routed.png)
+
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) passed from a clean clone at a2e6657 in 14 minutes. The
-partition is routed with GDS and views, and its latest full sign-off (partition run
-12, b8a1086, with its supply pins written in pieces) is SIGNOFF PASS: all 27 groups
-that apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps),
-hold (+5.3 ps), data and clock slew and IR drop. Its clock trunk layer share (90.1%)
-still misses the 95% target, which the command does not measure. The top was routed
-with GDS and signed off once (top run 09, SIGNOFF FAIL); the top's sign-off figures
-below are still run 09's. Top run 10 changed its power grid and bump model (the
-causes of run 09's 10%/24% IR drop) and stalled at 375 route violations at the first
-SRAM's pins; its ECO's incremental route broke a net (DRT-0206) in two sessions. Top
-run 11 (99a94b1) sets the SRAMs in two groups whose pins face each other, both
-broadcast registers over their pins, and the south row's clock taps in the channel
-over their pins, and its ECO routes the whole top again. The SRAM hot spot is gone
-(global-route overflow 222 against 253; extracted setup before the ECO -217.3 ps
-against -280.8 ps, slew violations 4,366 against 5,171), and the route's new limit is
-the block pins of the two rows, whose bit order the mirrored north row reverses.
-Its ECO's repair reached -77.4 ps and +1.0 ps on its own
-parasitics, but its full route was still at 11,424 violations after seven iterations
-when this status was written, so run 11 has no final database or sign-off either
-(top run record 11). Crossing entries match the routed netlist (the group passes on run
-09's netlist). Every miss is in `signoff/pending`, and `make signoff` from a clean
-checkout has not been run. The table below gives each target against its measured
-figure and the run behind it; run records are under `runs/`.
+are in, and CI (`make ci`) passed from a clean clone at a2e6657 in 14 minutes. Both
+levels were last rebuilt from the committed files in an empty build folder (top run
+13). The partition is routed with GDS and views, and its full sign-off is SIGNOFF
+PASS: all groups that apply pass, among them gate simulation, equivalence, DRC, LVS,
+setup (+7.6 ps), hold (+5.3 ps), data and clock slew and IR drop (partition runs 12
+and 13, the same figures). Its clock trunk layer share (90.1%) still misses the 95%
+target, which the command does not measure. The top's latest sign-off (top run 13,
+38846a4) is of its route before the ECO, which stops with violations by design. Its
+static IR drop now meets the target (0.91% VDD, 0.69% VSS), and its setup (-217.3 ps),
+hold (-138.5 ps in shift), slew, clocks, route (2,691 violations) and LVS (246 shorts)
+are open. The SRAMs stand in two groups whose pins face each other, and the route's
+limit is the block pins of the two partition rows, whose bit order the mirrored north
+row reverses (top run records 11 and 13). The ECO's repair reaches -77.4 ps and
++1.0 ps on its own parasitics. Its route now takes only the nets that the repair
+changed and converges faster than run 11's full route, but it stopped once on a pin
+without access point (DRT-1231), and its restart was still running when this status
+was written, so no ECO database has been signed off. Every miss is in
+`signoff/pending`, and `make signoff` has not been run as one command. The table
+below gives each target against its measured figure and the run behind it; run
+records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
 a failing test. The RTL changed once since, at 19d810b, for findings 13 to 15 of the
@@ -56,18 +55,18 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, partition sign-off of run 11 (0a98770) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -244.6 ps (no ECO); flat -278.7 ps; top run 10 -280.8 ps and top run 11 -217.3 ps on their extracted routes before the ECO; run 11 ECO repair -77.4 ps on its own parasitics | partition run 12 sign-off (b8a1086); top run 09 sign-off (3a6435d); `checks/flat_timing.sh` on top run 09; top run 10 and 11 ECO logs (ef92aed, 99a94b1) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top -94.4 ps (shift), -43.5 ps (FF); flat -62.9 ps at SS | partition run 11 sign-off; top run 09 sign-off | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 4,861 pins, worst 607 ps (no ECO) | partition run 11 sign-off; top run 09 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT | partition run 11 sign-off | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11) | partition run 11, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 726 ps flat; partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top run 09; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 196.7 ps flat (clock transition 417 ps at u_partition2's clock pin); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top run 09; partition run 11 sign-off | open |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -217.3 ps (route before the ECO); flat -230.2 ps; ECO repair -77.4 ps on its own parasitics, not yet routed | partition sign-off of runs 12 (b8a1086) and 13 (rebuilt, same figures); top run 13 sign-off and `checks/flat_timing.sh` (38846a4, `TOP_FINAL_SOURCE=routed`); top run record 13 | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top -138.5 ps (shift, SS), -43.8 ps (func, SS), -30.4 ps (FF); flat -74.6 ps (func, SS), -127.7 ps (shift, SS) | partition runs 12 and 13 sign-off; top run 13 sign-off and flat check | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 4,366 pins, worst 684.8 ps (route before the ECO) | partition runs 12 and 13 sign-off; top run 13 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 129.0 ps at TT (43 of 9,381 pins over); flat 373.6 ps at the south-east partition's tap input | partition run 11 sign-off; top run 13 sign-off and `checks/clock_tree_flat.sh` | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 94.0% | partition runs 11 and 13, top run 13 (route before the ECO), `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | 739.7 ps flat; partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top run 13 (route before the ECO); partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 182.3 ps flat; partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top run 13 (route before the ECO); partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 10.2% VDD, 24.3% VSS; 1.11% and 0.96% with the grid, bump and pin fixes, on run 09's database with the sign-off's analysis script | partition run 12 sign-off; top run 09 sign-off; top run record 10 | partition met, top open |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top 423 route violations, 67 shorts in LVS (run 09); 375 route violations (run 10, no ECO); 2,681 after the four-iteration route before run 11's ECO | partition run 12 sign-off; top runs 09, 10 and 11 | partition met, top open |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 0.91% VDD, 0.69% VSS | partition runs 12 and 13 sign-off; top run 13 sign-off (38846a4) | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top 2,691 route violations and 246 LVS shorts on the route before the ECO (run 13; run 09: 423 and 67); top DRC 242 markers in 11 rules on 227 of 1,134 windows (run 13) | partition runs 12 and 13 sign-off; top run 13 sign-off | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized | partition run 08, top run 06 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -118,6 +117,8 @@ Other targets: `make LEVEL=gemv_partition report` (partition through placement),
 views from its clock tree database, on which the top places, builds its tree and
 routes), `make top-report` (top through placement), `make top-route` (top through
 detailed route; its ECO and final stages read the partition's final views),
+`make top-eco-route` (the ECO's route again from its repaired database, after a stop
+on a pin without access point; `TOP_FINAL_SOURCE=eco_routed` then takes it),
 `make checks` (the project's own target checks), `make bench` (the sign-off bench
 groups alone) and `make signoff` (every level from the sources, the command and the
 checks; not yet run from a clean checkout).
