@@ -142,10 +142,10 @@ the ECO's log names in DRT-1231, and routes again. The restart (38846a4 with thi
 iteration::
 
     Cells with a blocked pin: 1, wires destroyed: 4
-    38219, 11186, 8923
+    38219, 11186, 8923, 5885, 4949
 
-It was still running when this record was written, at about 7 minutes an
-iteration, so run 13 has no routed ECO database and its ECO was not signed
+It was still running when this record was written, at 7 to 15 minutes an
+iteration beside the sign-off, so run 13 has no routed ECO database and its ECO was not signed
 off.
 
 5. Findings
@@ -186,7 +186,8 @@ run as one command: its steps ran by hand from an empty build folder, the
 top's final stage with ``TOP_FINAL_SOURCE=routed``. The partition's routed
 picture was not rebuilt, and CI did not run on this commit. The sign-off ran in
 a second checkout of 38846a4 beside the running ECO, where its lock group was
-not applicable, so the lock was not compared in this run. The mutant group
+not applicable. The lock group alone, run from the main checkout at 4fec920
+(``--only lock``), passed. The mutant group
 passed with three survivors: 103, which the verification document argues, and
 31 and 109 (a partition's ``reset_n`` stuck at 1 in the step sequencer's reset
 branch), which were not studied. Where run 13a's

@@ -29,8 +29,8 @@ limit is the block pins of the two partition rows, whose bit order the mirrored 
 row reverses (top run records 11 and 13). The ECO's repair reaches -77.4 ps and
 +1.0 ps on its own parasitics. Its route now takes only the nets that the repair
 changed and converges faster than run 11's full route, but it stopped once on a pin
-without access point (DRT-1231), and its restart was still running when this status
-was written, so no ECO database has been signed off. Every miss is in
+without access point (DRT-1231), and its restart was at 4,949 violations after five
+iterations and still running when this status was written, so no ECO database has been signed off. Every miss is in
 `signoff/pending`, and `make signoff` has not been run as one command. The table
 below gives each target against its measured figure and the run behind it; run
 records are under `runs/`.
