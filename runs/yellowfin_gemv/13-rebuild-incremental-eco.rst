@@ -184,7 +184,7 @@ the ECO, and its ``rebuilt`` group first ran without the build's bump plan
 own with the file in place, and passed. ``make signoff`` was not
 run as one command: its steps ran by hand from an empty build folder, the
 top's final stage with ``TOP_FINAL_SOURCE=routed``. The partition's routed
-picture was not rebuilt, and CI did not run on this commit. The sign-off ran in
+picture was not rebuilt. CI passed from a clean clone at 4fec920 (exit 0). The sign-off ran in
 a second checkout of 38846a4 beside the running ECO, where its lock group was
 not applicable. The lock group alone, run from the main checkout at 4fec920
 (``--only lock``), passed. The mutant group

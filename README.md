@@ -14,7 +14,7 @@ partial-sum SRAMs.
 ![yellowfin_gemv, route before the ECO (top run 13)](runs/yellowfin_gemv/13-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) passed from a clean clone at a2e6657 in 14 minutes. Both
+are in, and CI (`make ci`) passed from a clean clone at 4fec920 in about 20 minutes (exit 0). Both
 levels were last rebuilt from the committed files in an empty build folder (top run
 13). The partition is routed with GDS and views, and its full sign-off is SIGNOFF
 PASS: all groups that apply pass, among them gate simulation, equivalence, DRC, LVS,
