@@ -48,11 +48,12 @@ detailed_route \
   -verbose    1
 set violations [detailed_route_num_drvs]
 puts "Detailed route violations: $violations"
+global_connect
 if {$violations > 0} {
+  # Kept for a sign-off of the unfinished route (TOP_FINAL_SOURCE=eco_route_violations)
   write_db $build/eco_route_violations.odb
   error "the ECO route left $violations violations (database kept as eco_route_violations.odb)"
 }
 
 check_placement -verbose
-global_connect
 write_db $build/eco_routed.odb
