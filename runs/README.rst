@@ -24,7 +24,10 @@ the start of its ECO, whose incremental route stopped with a broken net
 own parasitics (extracted for the nets that it did not touch, estimated for
 the rest), before the ECO's route. (b) run 13's sign-off is of its route
 before the ECO (``TOP_FINAL_SOURCE=routed``), whose four iterations end with
-violations by design.
+violations by design. (c) run 14's ECO route left 8,376 nets that its repair
+had created without guide and unrouted, and its sign-off (every group but
+mutants and coverage) reads them without wire; its DRC column is the route's
+own count.
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -70,4 +73,6 @@ yellowfin_gemv/13a margins in tree stage   3c8b048  global route  -1229.0   -298
 gemv_partition/13 rebuild                  38846a4  sign-off      +7.6      --         5.3      0         0      12,118 um2 core
 yellowfin_gemv/13 rebuild                  38846a4  global route  -208.5    -38,347    -34.4    222       --     108,407 um2 die
 yellowfin_gemv/13-rebuild-incremental-eco  38846a4  sign-off (b)  -217.3    --         -138.5   --        2,691  108,407 um2 die
+yellowfin_gemv/14-eco-route-signoff        258acac  ECO (c)       --        --         --       --        2,155  108,407 um2 die
+yellowfin_gemv/14 sign-off                 258acac  sign-off (c)  -65.7     --         -132.0   --        2,177  108,407 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

@@ -185,6 +185,24 @@ puts "Nets routed again: [dict size $reroute], wires destroyed: $destroyed"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/logs/eco_congestion.rpt
 
+# The incremental global route gave no guide to any net that the repair had
+# created, since those nets came before its start, and the detailed router
+# left all 8,376 of them open without a message (top run record 14). A full
+# global route, as at the start of this stage, gives every net a guide and
+# leaves the detailed wires of the others in place; on run 13's repaired
+# database it left none without.
+source flow/stages/unrouted.tcl
+set unguided [unrouted_nets $block 1]
+if {[llength $unguided] > 0} {
+  puts "Nets without wire or guide after the incremental route: [llength $unguided]"
+  global_route -congestion_iterations 15 -allow_congestion \
+    -congestion_report_file $build/logs/eco_congestion.rpt
+  set unguided [unrouted_nets $block 1]
+  if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets have neither wire nor guide: [net_names $unguided]"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Fill and route
 # ----------------------------------------------------------------------------
@@ -209,7 +227,12 @@ detailed_route \
   -output_drc $build/logs/eco_violations.rpt \
   -verbose    1
 set violations [detailed_route_num_drvs]
-puts "Detailed route violations: $violations"
+set open_nets  [unrouted_nets $block]
+puts "Detailed route violations: $violations, nets without wire: [llength $open_nets]"
+if {[llength $open_nets] > 0} {
+  write_db $build/eco_violations.odb
+  error "the ECO route left [llength $open_nets] nets without wire: [net_names $open_nets] (database kept as eco_violations.odb)"
+}
 if {$violations > 0} {
   write_db $build/eco_violations.odb
   error "the ECO route left $violations violations (database kept as eco_violations.odb)"

@@ -39,6 +39,22 @@ foreach inst $blocked_insts {
 }
 puts "Cells with a blocked pin: [llength $blocked_insts], wires destroyed: $destroyed"
 
+# Every net without wire needs a guide, or the detailed router leaves it
+# open without a message (top run record 14); a full global route gives
+# them one and leaves the other nets' wires in place.
+source flow/stages/unrouted.tcl
+set_routing_layers -signal $min_routing_layer-$grt_max_layer \
+                   -clock  $min_trunk_layer-$max_trunk_layer
+source flow/yellowfin_gemv/grt_capacity.tcl
+if {[llength [unrouted_nets $block 1]] > 0} {
+  puts "Nets without wire or guide: [llength [unrouted_nets $block 1]]"
+  global_route -congestion_iterations 15 -allow_congestion
+  set unguided [unrouted_nets $block 1]
+  if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets have neither wire nor guide: [net_names $unguided]"
+  }
+}
+
 # Detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
@@ -47,12 +63,13 @@ detailed_route \
   -output_drc $build/logs/eco_route_violations.rpt \
   -verbose    1
 set violations [detailed_route_num_drvs]
-puts "Detailed route violations: $violations"
+set open_nets  [unrouted_nets $block]
+puts "Detailed route violations: $violations, nets without wire: [llength $open_nets]"
 global_connect
-if {$violations > 0} {
+if {$violations > 0 || [llength $open_nets] > 0} {
   # Kept for a sign-off of the unfinished route (TOP_FINAL_SOURCE=eco_route_violations)
   write_db $build/eco_route_violations.odb
-  error "the ECO route left $violations violations (database kept as eco_route_violations.odb)"
+  error "the ECO route left $violations violations and [llength $open_nets] nets without wire (database kept as eco_route_violations.odb)"
 }
 
 check_placement -verbose
