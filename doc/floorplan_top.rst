@@ -85,9 +85,10 @@ the south edge, and the strip under the SRAMs is 10.8 um taller than planned.
 The synthesis of the top's RTL has 51,011 standard cells (6,713 um2), 2.5 times
 the planned 20,000, and 9,370 of them are flip-flops. The crossing FIFO
 (8 words of 257 bits), the merger's result FIFO (6 entries of 257 bits) and the
-two broadcast registers of 640 bits hold about half of the flip-flops. Each
-broadcast register keeps its own 640 flops through synthesis, so each column's
-``block_data`` is driven from a copy of its own. The top's
+two broadcast registers of 640 bits held about half of the flip-flops. Each
+broadcast register keeps its own 640 flops through synthesis. Since top run 15
+there are four copies, one for each partition's ``block_data``, which adds 1,280
+flip-flops. The top's
 cells fill under a third of the band's free area, so the band's height is set by
 the SRAMs and not by the logic.
 
@@ -152,17 +153,27 @@ The placement stage also blocks M6 in a 1.08 um band in the middle of each gap
 between the M6 supply straps over every SRAM, a fifth of the layer, so that
 the global route sends part of the SRAM data along the strip under the SRAMs.
 
-The top's units are not fenced. Each column's copy of the broadcast register
-(``u_broadcast/west_block`` and ``u_broadcast/east_block``, 640 flip-flops
-each) is set before global placement in the strip's lowest ten rows, each
-flip-flop over its own ``block_data`` pin of the column's north partition, and
-held there through global placement. Left to the placer, the west copy went
-beside the SRAMs, 230 um from its column, and its path to the south-west
-partition missed setup by 245 ps (top run 09); the east copy stood up to
-100 um from its pins, and its path to the south-east partition missed by
-281 ps before the ECO (top run 10). The long horizontal run then falls in the
-cycle from the SRAMs' read register. Legalization may move a cell by up to
-60 um across and 100 um along the rows, since repair buffers on nets over the
+The top's units are not fenced. Each copy of the broadcast register
+(``u_broadcast/block0`` to ``block3``, 640 flip-flops each) is set before
+global placement over its own partition's ``block_data`` pins, each flip-flop
+over its own pin: the north partitions' copies in the strip's lowest ten
+rows, the south partitions' in the ten above. The copies are held there
+through global placement. Left to the placer, one column's copy went beside
+the SRAMs, 230 um from its column, and its path to the south-west partition
+missed setup by 245 ps (top run 09); the other stood up to 100 um from its
+pins, and its path to the south-east partition missed by 281 ps before the
+ECO (top run 10). The long horizontal run then falls in the cycle from the
+SRAMs' read register.
+
+Up to top run 13 there was one copy for each column, over the north
+partition's pins. The north row is mirrored, so a bit's pin on the south
+partition lies on the other side of the column's middle, and each of the
+640 nets of a column ran sideways by up to the pin group's width, in the
+band's lowest rows and in the channel: the detailed route left most of its
+violations there (top run record 13). With a copy for each partition every
+block net runs straight down, and the sideways run moves to the copies'
+shared input, the read data. Legalization may move a cell by up to 60 um
+across and 100 um along the rows, since repair buffers on nets over the
 north partitions must pass the strip to reach the band.
 
 Every macro is fixed, and the macro stage stops on a macro outside the core,

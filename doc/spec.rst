@@ -311,11 +311,16 @@ Scan uses mux-D flip-flops, swapped in and stitched by the project's own
 scripts after synthesis. No chain crosses a clock domain, and the reset
 synchronizers are not scanned. Clock gates are the kit's integrated clock gates
 behind a wrapper, with the test enable tied to ``scan_enable``, so every gated
-register shifts. Clock gates are used in the partitions and on ``ingress_clk``.
-The top's ``core_clk`` registers load through enables instead, because gated
-groups spread along the band could not be balanced with the partitions within
-the insertion and skew targets (run record 01 of the top level). The chains are
-listed below.
+register shifts. Clock gates are used in the partitions, on ``ingress_clk`` and
+for the top's four broadcast register copies. The top's other ``core_clk``
+registers load through enables, because 30 gated groups spread along the band
+could not be balanced with the partitions within the insertion and skew targets
+(run record 01 of the top level). The four broadcast copies, 640 flip-flops each,
+are gated as the partition's own block registers are: through a load enable, the
+enable's buffer tree to every flip-flop's multiplexer made the broadcast load the
+top's worst setup path (top run 13), and more so with four copies, while the tree
+builder balanced the four gated groups with the register tree (run record 15 of
+the top level). The chains are listed below.
 
 ==================  ========================  =================  =============================
 Level               Chains                    Clock              Planned registers per chain

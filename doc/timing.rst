@@ -145,8 +145,8 @@ The top's share is estimated from the floorplan. The weight pins lie on the die'
 south edge, straight below the partition's weight pins. Streams to the south row
 pass only the edge buffers, and streams to the north row run about 75 um on M7 over
 the south row. Block, layer and drain nets come from the top band on the north
-side, up to about 200 um away, and the broadcast register drives both partitions of
-its column. From the platform's wire model (M7 at 12.5 ohm and 0.147 fF per um) and
+side, up to about 200 um away, and each partition's copy of the broadcast register
+stands over its pins. From the platform's wire model (M7 at 12.5 ohm and 0.147 fF per um) and
 the LVT cells at SS with the 11% derate, a register's clock-to-output delay is about
 0.06 ns and each repeated 100 um stage is 0.03 to 0.045 ns.
 

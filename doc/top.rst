@@ -48,10 +48,11 @@ Merger                  result_merger      Drain credits, result FIFO of 6 beats
 
 Two-stage synchronizers (``signal_synchronizer``) carry the Gray pointers, the clear
 request and acknowledge, the core reset and the dropped-beat flag between the
-domains. Every register on ``core_clk`` loads through a plain enable and none
-through a clock gate, so that the top's registers and the five buffer macros
-hang on one balanced clock tree. Only the ingress domain uses ``clock_gate``, for
-the FIFO words and the holding register, with ``scan_enable`` as its test enable.
+domains. Every register on ``core_clk`` but the broadcast registers loads
+through a plain enable, so that the top's registers and the five buffer macros
+hang on one balanced clock tree. The ingress domain uses ``clock_gate`` for the
+FIFO words and the holding register, and the broadcast unit one gate for each of
+its four copies, each with ``scan_enable`` as its test enable.
 
 3. Ingress and crossing FIFO
 ============================
@@ -167,16 +168,17 @@ Edge   Register                        Place
                                        all five
 0      macro address and enable        Inside the five macros
 1      read data register, 640 bits    Beside the macros
-2      broadcast register, 640 bits,   Above each partition column, west feeding
-       one copy per column             partitions 0 and 1, east feeding 2 and 3
+2      broadcast register, 640 bits,   Above each partition's block pins, copy n
+       one copy per partition          feeding partition n
 3      partition next-block register   Inside each partition
 =====  ==============================  ===============================================
 
 The buffer read to the partition's block register takes 3 cycles, one fewer than
 the specification's limit of 4. Element i of a block is at ``[10i +: 10]`` and
 macro m holds block bits ``[128m +: 128]``. Block k of the layer is at address k.
-The two broadcast copies have the same inputs, so each carries a ``keep``
-attribute that stops synthesis from merging them into one register.
+The four broadcast copies have the same inputs, so each carries a ``keep``
+attribute that stops synthesis from merging them into one register. Each copy
+loads on its own gated clock.
 
 5.2 Hand-off
 ------------

@@ -165,7 +165,16 @@ set middle_net [clock_buffer clk_trunk_middle $trunk_master $middle_x $trunk_y $
 # row: driven from the trunk line, the 80 um of wire to the pin came after
 # the tap, and the south-east partition's clock pin saw a transition of
 # 293 ps (top run record 10).
+#
+# That input wire was then driven by whatever stood on the trunk line ahead
+# of the tap: the trunk buffer's whole net, or the last of the small delay
+# buffers that the balance below puts ahead of a tap. Flat, the south-east
+# tap's input saw 373.6 ps, behind six delay buffers (top run record 13).
+# Each south-row tap therefore gets a feed buffer of the trunk's size on the
+# trunk line over it, which alone drives the wire down, and the balance puts
+# its delay buffers ahead of the feed buffer, not of the tap.
 set taps [dict create]
+set delay_targets [dict create]
 set row_dbu [expr {round($row_height * $dbu)}]
 dict for {column pins} $columns {
   set x      [column_x $pins]
@@ -181,14 +190,21 @@ dict for {column pins} $columns {
       set tap_y [expr {[$core yMin] + (($tap_y - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
       puts [format "Tap of %s in the channel at (%.3f, %.3f) um" $partition \
               [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+      set tap_input [clock_buffer clk_feed_$partition $trunk_master $tap_x \
+                       [expr {$trunk_y - $row_dbu}] $feed]
+      dict set delay_targets $partition [$block findInst clk_feed_$partition]
     } else {
+      set tap_input $feed
       set tap_x [expr {$x + $offset}]
       set tap_y [expr {$trunk_y + $row_dbu}]
       set offset [expr {$offset + round(2 * $dbu)}]
     }
-    set tap_net [clock_buffer clk_tap_$partition $tap_master $tap_x $tap_y $feed]
+    set tap_net [clock_buffer clk_tap_$partition $tap_master $tap_x $tap_y $tap_input]
     $iterm connect $tap_net
     dict set taps $partition [$block findInst clk_tap_$partition]
+    if {![dict exists $delay_targets $partition]} {
+      dict set delay_targets $partition [dict get $taps $partition]
+    }
   }
 }
 
@@ -343,7 +359,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     dict for {partition error} $errors {
       if {$error > $balance_tolerance} {
         dict incr tap_stages $partition
-        delay_ahead clk_delay_${partition}_[dict get $tap_stages $partition] [list [dict get $taps $partition]]
+        delay_ahead clk_delay_${partition}_[dict get $tap_stages $partition] [list [dict get $delay_targets $partition]]
         incr added
       }
     }

@@ -21,6 +21,29 @@ set ::clock_tree_built 1
 read_top_constraints $::env(SDC) 1
 unset_case_analysis [get_ports $scan_enable_port]
 
+# The shift mode's hold budgets of the scan ports
+# The functional constraints leave the scan ports without hold checks, and
+# the repair reads no other mode, so the paths from scan_in to each chain's
+# first flip-flop were never given delay: top run 13's sign-off missed hold
+# in shift by 138.5 ps at scan_in[25], whose first flip-flop is clocked
+# 140 ps after the mean arrival that the port's budget refers to. The shift
+# mode's minimum budgets (yellowfin_gemv.shift.sdc) are added here, so that
+# the hold repair below gives those paths their delay. The maximum budgets
+# stay as the functional constraints bound them, and no other path changes.
+set scan_core_inputs  {}
+set scan_core_outputs {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  lappend scan_core_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_outputs [get_ports "scan_out\[$chain\]"]
+}
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to   [get_ports {scan_out[*]}]
+set_input_delay  {*}[at_mean_arrival core_clk]    -min 0 $scan_core_inputs
+set_output_delay {*}[at_mean_arrival core_clk]    -min 0 $scan_core_outputs
+set_input_delay  {*}[at_mean_arrival ingress_clk] -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}[at_mean_arrival ingress_clk] -min 0 [get_ports {scan_out[31]}]
+report_checks -path_delay min -from [get_ports {scan_in[*]}] -format end -group_path_count 5
+
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $leaf_layer
 set_routing_layers -signal $min_routing_layer-$grt_max_layer \

@@ -88,80 +88,108 @@ puts "M6 blockages over the SRAM row: $m6_count"
 # The placer put the west column's copy of the broadcast register beside the
 # SRAMs at the east end of the band, so each bit crossed 230 um of band and
 # then ran down to both partitions of the west column in one cycle (setup
-# -244.6 ps, top run record 09). Each column's copy is therefore set over the
-# block pins of its north partition, each flip-flop over its own pin, in the
-# strip's lowest rows, and held there through global placement, so the long
-# horizontal run falls to the cycle from the SRAMs' read register.
-# Consecutive bits step through ten rows, which puts flip-flops of one row
-# 1.44 um apart. A placement region did this job in a first try, but
-# legalization then kept every other cell out of the strip and put the
-# repair buffers of the nets over that partition into the channel between
-# the rows, where the global route overflowed (top run record 10). The east
-# column's copy, left to the placer in top run 10, sat up to 100 um from its
-# pins, and its path to the south-east partition missed setup by 281 ps
-# before the ECO (top run record 10).
+# -244.6 ps, top run record 09). Each copy is therefore set over its own
+# partition's block pins, each flip-flop over its own pin, in the strip's
+# lowest rows, and held there through global placement, so the long
+# horizontal run falls to the cycle from the SRAMs' read register. A
+# placement region did this job in a first try, but legalization then kept
+# every other cell out of the strip and put the repair buffers of the nets
+# over that partition into the channel between the rows, where the global
+# route overflowed (top run record 10).
+#
+# With one copy for each column, the north row's mirror put a bit's two pins
+# on opposite sides of the column's middle, so each bit's net ran sideways
+# by up to the pin group's width, in the band's lowest rows and in the
+# channel, where the route left most of its violations (top run record 13).
+# Each partition now has its own copy: the north partition's copy takes the
+# lowest ten rows and the south partition's the ten above, and each net runs
+# straight down to its pin. Consecutive bits step through ten rows, which
+# puts flip-flops of one row 1.44 um apart.
+#
+# The kit's scan flip-flop has only an inverted output, so each bit leaves
+# through an inverter. Left to the placer, the inverter of each south copy's
+# bit stood at the far end of the wire, in the channel beside the pin, and
+# the flip-flop's weak output drove the 80 um down to it, which the repair
+# split with one or two buffers more, also in the channel: 3,799 of that
+# run's 5,927 cells in the channel were such inverters and buffers (top run
+# record 15, variant b). The inverter of a south copy is therefore set
+# beside its flip-flop, in the ten rows above the copies, and held there
+# through global placement like the flip-flop, so that it drives the wire.
 set dbu        [$block getDefUnits]
 set core       [$block getCoreArea]
-set middle_x   [expr {([$core xMin] + [$core xMax]) / 2}]
 set site       [expr {round($site_width * $dbu)}]
 set row        [expr {round($row_height * $dbu)}]
 set registers  {}
 
-foreach column {west east} {
-  # The north partition of the column
-  set north_partition ""
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $block_masters [[$inst getMaster] getName]] < 0} {
-      continue
-    }
-    set centre_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
-    if {($column eq "west") != ($centre_x < $middle_x)} {
-      continue
-    }
-    if {$north_partition eq "" ||
-        [[$inst getBBox] yMin] > [[$north_partition getBBox] yMin]} {
-      set north_partition $inst
-    }
+# The lowest row above the partition rows
+set first_row 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $block_masters [[$inst getMaster] getName]] >= 0} {
+    set first_row [expr {max($first_row, [[$inst getBBox] yMax] + round($macro_halo * $dbu))}]
   }
-  if {$north_partition eq ""} {
-    error "no partition in the $column column"
+}
+set first_row [expr {[$core yMin] + (($first_row - [$core yMin] + $row - 1) / $row) * $row}]
+
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $block_masters [[$inst getMaster] getName]] < 0} {
+    continue
   }
+  regexp {(\d+)$} [$inst getName] -> number
   set pin_x [dict create]
-  foreach iterm [$north_partition getITerms] {
+  foreach iterm [$inst getITerms] {
     if {[regexp {^block_data\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
       set box [$iterm getBBox]
       dict set pin_x $bit [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
-
-  set first_row [expr {[[$north_partition getBBox] yMax] + round($macro_halo * $dbu)}]
-  set first_row [expr {[$core yMin] + (($first_row - [$core yMin] + $row - 1) / $row) * $row}]
-  set column_registers {}
-  set register_pattern [format {^u_broadcast/%s_block\\?\[([0-9]+)\\?\]} $column]
-  foreach inst [$block getInsts] {
-    if {[regexp $register_pattern [$inst getName] -> bit] &&
-        [[$inst getMaster] isSequential]} {
+  # North partitions (odd numbers) take the lowest ten rows
+  set copy_row [expr {$number % 2 == 1 ? $first_row : $first_row + 10 * $row}]
+  set copy_registers {}
+  set register_pattern [format {^u_broadcast/block%d\\?\[([0-9]+)\\?\]} $number]
+  foreach candidate [$block getInsts] {
+    if {[regexp $register_pattern [$candidate getName] -> bit] &&
+        [[$candidate getMaster] isSequential]} {
       if {![dict exists $pin_x $bit]} {
-        error "no block_data\[$bit\] pin on [$north_partition getName] for [$inst getName]"
+        error "no block_data\[$bit\] pin on [$inst getName] for [$candidate getName]"
       }
-      lappend column_registers [list [dict get $pin_x $bit] $inst]
+      lappend copy_registers [list [dict get $pin_x $bit] $candidate]
     }
   }
-  if {[llength $column_registers] == 0} {
-    error "no $column broadcast registers found"
+  if {[llength $copy_registers] == 0} {
+    error "no broadcast registers found for [$inst getName]"
   }
   set index 0
-  foreach entry [lsort -integer -index 0 $column_registers] {
-    lassign $entry x inst
-    set x [expr {$x - [[$inst getMaster] getWidth] / 2}]
+  foreach entry [lsort -integer -index 0 $copy_registers] {
+    lassign $entry x register
+    set x [expr {$x - [[$register getMaster] getWidth] / 2}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
-    $inst setLocation $x [expr {$first_row + ($index % 10) * $row}]
-    $inst setPlacementStatus FIRM
+    $register setLocation $x [expr {$copy_row + ($index % 10) * $row}]
+    $register setPlacementStatus FIRM
+    if {$number % 2 == 0} {
+      set sinks {}
+      foreach output [$register getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+          }
+        }
+      }
+      if {[llength $sinks] != 1 || ![string match INV* [[[lindex $sinks 0] getMaster] getName]]} {
+        error "[$register getName] does not drive one inverter"
+      }
+      set inverter [lindex $sinks 0]
+      $inverter setLocation $x [expr {$copy_row + (10 + $index % 10) * $row}]
+      $inverter setPlacementStatus FIRM
+      lappend copy_registers [list $x $inverter]
+    }
     incr index
   }
-  puts [format "%s broadcast register: %d flip-flops set over %s from %.3f um up" \
-          $column $index [$north_partition getName] [expr {double($first_row) / $dbu}]]
-  set registers [concat $registers $column_registers]
+  puts [format "Broadcast register of %s: %d flip-flops set over its pins from %.3f um up, %d cells in all" \
+          [$inst getName] $index [expr {double($copy_row) / $dbu}] [llength $copy_registers]]
+  set registers [concat $registers $copy_registers]
 }
 
 source $kit_dir/setRC.tcl
@@ -173,6 +201,37 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 remove_buffers
 buffer_ports
+
+# The weight ports' input buffers stand in the strip along the south edge,
+# each under its port, in four rows in turn. Left to the placer, the 770
+# buffers of the north-east partition's stream went into the channel beside
+# its weight pins, 80 um from their ports (top run record 15).
+set strip_rows 4
+set index 0
+foreach port [lsort -dictionary [get_ports -quiet weight*]] {
+  if {[get_property $port direction] ne "input"} {
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $port]]
+  set buffers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "[get_full_name $port] does not feed one input buffer"
+  }
+  set buffer [lindex $buffers 0]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+  $buffer setLocation $x [expr {[$core yMin] + ($index % $strip_rows) * $row}]
+  $buffer setPlacementStatus FIRM
+  lappend registers [list $x $buffer]
+  incr index
+}
+puts "Weight input buffers set along the south edge: $index"
 
 global_placement \
   -timing_driven \

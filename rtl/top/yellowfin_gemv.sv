@@ -203,8 +203,7 @@ module yellowfin_gemv (
   logic [7:0]   last_block;
   logic [3:0]   block_valid;
   logic [3:0]   block_ready;
-  logic [639:0] west_block;
-  logic [639:0] east_block;
+  logic [639:0] partition_block [4];
   logic         layer_start;
   logic [8:0]   layer_rows;
   logic [7:0]   layer_blocks;
@@ -251,6 +250,7 @@ module yellowfin_gemv (
   block_broadcast u_broadcast (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
+    .scan_enable     (scan_enable),
     .run_start       (run_start),
     .last_block      (last_block),
     .read_request    (read_request),
@@ -260,8 +260,10 @@ module yellowfin_gemv (
     .read_data_taken (read_data_taken),
     .block_valid     (block_valid),
     .block_ready     (block_ready),
-    .west_block      (west_block),
-    .east_block      (east_block)
+    .block0          (partition_block[0]),
+    .block1          (partition_block[1]),
+    .block2          (partition_block[2]),
+    .block3          (partition_block[3])
   );
 
   // ==========================================================================
@@ -300,7 +302,7 @@ module yellowfin_gemv (
     .weight_data     (weight0_data),
     .block_valid     (block_valid[0]),
     .block_ready     (block_ready[0]),
-    .block_data      (west_block),
+    .block_data      (partition_block[0]),
     .layer_start     (layer_start),
     .layer_rows      (layer_rows),
     .layer_blocks    (layer_blocks),
@@ -323,7 +325,7 @@ module yellowfin_gemv (
     .weight_data     (weight1_data),
     .block_valid     (block_valid[1]),
     .block_ready     (block_ready[1]),
-    .block_data      (west_block),
+    .block_data      (partition_block[1]),
     .layer_start     (layer_start),
     .layer_rows      (layer_rows),
     .layer_blocks    (layer_blocks),
@@ -346,7 +348,7 @@ module yellowfin_gemv (
     .weight_data     (weight2_data),
     .block_valid     (block_valid[2]),
     .block_ready     (block_ready[2]),
-    .block_data      (east_block),
+    .block_data      (partition_block[2]),
     .layer_start     (layer_start),
     .layer_rows      (layer_rows),
     .layer_blocks    (layer_blocks),
@@ -369,7 +371,7 @@ module yellowfin_gemv (
     .weight_data     (weight3_data),
     .block_valid     (block_valid[3]),
     .block_ready     (block_ready[3]),
-    .block_data      (east_block),
+    .block_data      (partition_block[3]),
     .layer_start     (layer_start),
     .layer_rows      (layer_rows),
     .layer_blocks    (layer_blocks),
