@@ -27,7 +27,7 @@ before the ECO (``TOP_FINAL_SOURCE=routed``), whose four iterations end with
 violations by design. (c) run 14's ECO route left 8,376 nets that its repair
 had created without guide and unrouted, and its sign-off (every group but
 mutants and coverage) reads them without wire; its DRC column is the route's
-own count.
+own count. (d) stopped after its third iteration.
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -75,4 +75,9 @@ yellowfin_gemv/13 rebuild                  38846a4  global route  -208.5    -38,
 yellowfin_gemv/13-rebuild-incremental-eco  38846a4  sign-off (b)  -217.3    --         -138.5   --        2,691  108,407 um2 die
 yellowfin_gemv/14-eco-route-signoff        258acac  ECO (c)       --        --         --       --        2,155  108,407 um2 die
 yellowfin_gemv/14 sign-off                 258acac  sign-off (c)  -65.7     --         -132.0   --        2,177  108,407 um2 die
+yellowfin_gemv/15a copies with enables     (none)   global route  -213.6    -79,469    -66.0    213       --     108,407 um2 die
+yellowfin_gemv/15b gated copies            (none)   global route  -134.8    -20,788    -68.3    221       --     108,407 um2 die
+yellowfin_gemv/15c inverters beside copies (none)   global route  -97.3     -20,056    -52.2    0         --     108,407 um2 die
+yellowfin_gemv/15c detailed route (d)      (none)   detail route  --        --         --       --        20,314 108,407 um2 die
+yellowfin_gemv/15-broadcast-copies (15d)   e3d716e  global route  -141.4    -17,170    -72.7    207       --     108,407 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

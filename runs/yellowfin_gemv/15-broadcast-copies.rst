@@ -161,9 +161,13 @@ dropped.
 15c's global-route database was taken to the detailed route
 (``make top-route TOP_CORES=5``, four iterations), beside run 14's ECO route,
 and held stopped for 30 minutes while that route finished. Its first
-iteration read 38,092 violations, against 30,823 for run 13; it was still
-running when this record was written, so whether the copies route better
-than run 13's 2,681 after four iterations is not known.
+three iterations read 38,092, 19,576 and 20,314 violations, against 30,823,
+10,464 and 11,068 for run 13's route, and it was stopped there, to end the
+session between runs; no database was written. On these figures the copies
+route worse than run 13 in the first iterations, although the global route's
+demand on M2 to M4 fell; where the violations lie was not read, and that is
+the first thing to look at before the next full run. The decision of
+section 5 stands on the global-route figures alone.
 
 7. Other checks of the new RTL
 ==============================

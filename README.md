@@ -11,29 +11,31 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
-![yellowfin_gemv, route before the ECO (top run 13)](runs/yellowfin_gemv/13-routed.png)
+![yellowfin_gemv, unfinished ECO route (top run 14)](runs/yellowfin_gemv/14-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) passed from a clean clone at 4fec920 in about 20 minutes (exit 0). Both
-levels were last rebuilt from the committed files in an empty build folder (top run
-13). The partition is routed with GDS and views, and its full sign-off is SIGNOFF
-PASS: all groups that apply pass, among them gate simulation, equivalence, DRC, LVS,
-setup (+7.6 ps), hold (+5.3 ps), data and clock slew and IR drop (partition runs 12
-and 13, the same figures). Its clock trunk layer share (90.1%) still misses the 95%
-target, which the command does not measure. The top's latest sign-off (top run 13,
-38846a4) is of its route before the ECO, which stops with violations by design. Its
-static IR drop now meets the target (0.91% VDD, 0.69% VSS), and its setup (-217.3 ps),
-hold (-138.5 ps in shift), slew, clocks, route (2,691 violations) and LVS (246 shorts)
-are open. The SRAMs stand in two groups whose pins face each other, and the route's
-limit is the block pins of the two partition rows, whose bit order the mirrored north
-row reverses (top run records 11 and 13). The ECO's repair reaches -77.4 ps and
-+1.0 ps on its own parasitics. Its route now takes only the nets that the repair
-changed and converges faster than run 11's full route, but it stopped once on a pin
-without access point (DRT-1231), and its restart was at 4,949 violations after five
-iterations and still running when this status was written, so no ECO database has been signed off. Every miss is in
-`signoff/pending`, and `make signoff` has not been run as one command. The table
-below gives each target against its measured figure and the run behind it; run
-records are under `runs/`.
+are in, and CI (`make ci`) last passed from a clean clone at 4fec920. The partition
+is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
+apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
+(+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13). Its clock
+trunk layer share (90.1%) still misses the 95% target, which the command does not
+measure. The top is not signed off. Its latest sign-off (top run 14 at
+258acac, every group but mutants and coverage) is of its ECO database with
+the route unfinished: the ECO's route ended its 16 iterations with 2,155
+violations, nearly all over the north-east partition's shared block pins, and left
+the 8,376 nets that the ECO's repair had created unrouted, because its incremental
+global route gave them no guide. That sign-off's timing (setup -65.7 ps, shift hold
+-132.0 ps) therefore reads those nets without wire. The ECO now gives such nets a
+guide and stops on any net left open (ac270d5), not yet run. The route's limit is
+the mirrored north row: with one broadcast copy for each column, every block bit
+turned sideways over the pins to reach the south partition. Since e3d716e each
+partition has its own gated broadcast copy over its pins (top run record 15), which
+at global route improves setup from -208.5 to -141.4 ps and slew violations from
+2,784 to 2,153, and takes a third of the cells out of the channel; its detailed
+route, ECO and sign-off have not been run, so the top's figures below are those of
+run 13's and 14's floorplan. Every miss is in `signoff/pending`, and `make signoff`
+has not been run as one command. The table below gives each target against its
+measured figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
 a failing test. The RTL changed once since, at 19d810b, for findings 13 to 15 of the
@@ -55,19 +57,19 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, partition sign-off of run 11 (0a98770) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -217.3 ps (route before the ECO); flat -230.2 ps; ECO repair -77.4 ps on its own parasitics, not yet routed | partition sign-off of runs 12 (b8a1086) and 13 (rebuilt, same figures); top run 13 sign-off and `checks/flat_timing.sh` (38846a4, `TOP_FINAL_SOURCE=routed`); top run record 13 | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top -138.5 ps (shift, SS), -43.8 ps (func, SS), -30.4 ps (FF); flat -74.6 ps (func, SS), -127.7 ps (shift, SS) | partition runs 12 and 13 sign-off; top run 13 sign-off and flat check | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 4,366 pins, worst 684.8 ps (route before the ECO) | partition runs 12 and 13 sign-off; top run 13 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 129.0 ps at TT (43 of 9,381 pins over); flat 373.6 ps at the south-east partition's tap input | partition run 11 sign-off; top run 13 sign-off and `checks/clock_tree_flat.sh` | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 94.0% | partition runs 11 and 13, top run 13 (route before the ECO), `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 739.7 ps flat; partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top run 13 (route before the ECO); partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 182.3 ps flat; partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top run 13 (route before the ECO); partition run 11 sign-off | open |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -65.7 ps (run 14, open nets), -217.3 ps (run 13); flat -79.2 ps (run 14), -230.2 ps (run 13) | partition sign-off of runs 12 (b8a1086) and 13; top run 14 sign-off at 258acac (unfinished ECO route, 8,376 nets open) and `checks/flat_timing.sh`, `checks/clock_tree_flat.sh` on it; top run 13 sign-off at 38846a4 (route before the ECO) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top -132.0 ps (shift, SS), +10.9 ps (func, SS), +3.1 ps (func, FF) (run 14, open nets); run 13: -138.5, -43.8, -30.4 ps; flat -125.5 ps (shift, SS, run 14) | partition runs 12 and 13 sign-off; top run 14 sign-off at 258acac (unfinished ECO route, 8,376 nets open) and `checks/flat_timing.sh`, `checks/clock_tree_flat.sh` on it; top run 13 sign-off at 38846a4 (route before the ECO) | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 210 pins, worst 256.7 ps (run 14, open nets); 4,366 pins, worst 684.8 ps (run 13) | partition runs 12 and 13 sign-off; top runs 14 and 13 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 113.7 ps at TT (33 of 9,381 pins over, run 14), 129.0 ps (run 13); flat 256.7 ps at the south-east partition's tap input (run 14), 373.6 ps (run 13) | partition run 11 sign-off; top run 14 sign-off at 258acac (unfinished ECO route, 8,376 nets open) and `checks/flat_timing.sh`, `checks/clock_tree_flat.sh` on it; top run 13 sign-off at 38846a4 (route before the ECO) | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 93.2% (run 14), 94.0% (run 13) | partition runs 11 and 13, top runs 13 and 14, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | 684.4 ps flat (run 14, open nets), 739.7 ps (run 13); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 14 and 13; partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 132.8 ps flat (run 14, open nets), 182.3 ps (run 13); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 14 and 13; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 0.91% VDD, 0.69% VSS | partition runs 12 and 13 sign-off; top run 13 sign-off (38846a4) | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top 2,691 route violations and 246 LVS shorts on the route before the ECO (run 13; run 09: 423 and 67); top DRC 242 markers in 11 rules on 227 of 1,134 windows (run 13) | partition runs 12 and 13 sign-off; top run 13 sign-off | partition met, top open |
-| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized | partition run 08, top run 06 | see note |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 0.94% (run 14), 0.91% VDD and 0.69% VSS (run 13) | partition runs 12 and 13 sign-off; top runs 14 (258acac) and 13 (38846a4) sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 14: 2,177 route violations, 285 DRC markers, 61 LVS shorts and 8,376 open nets (the ECO's unrouted new nets); run 13: 2,691, 242 and 246 shorts | partition runs 12 and 13 sign-off; top runs 14 and 13 sign-off | partition met, top open |
+| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops) | partition run 08, top runs 06 and 15 (e3d716e) | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
 The top's synthesized count (51,036) is above its planned 20,000: the rotation
@@ -77,6 +79,18 @@ corrected planned size of the top. With the partitions, the design is about 160,
 cells.
 
 Known weaknesses, beside the misses above:
+
+- The top's ECO route has not converged on any floorplan: run 13's route plateaued
+  near 2,200 violations after 16 iterations (top run record 14). The ECO's fix for
+  nets without guide (ac270d5) and the broadcast copies (e3d716e) have not been
+  through a detailed route of their own. 15c's detailed route, the nearest variant
+  to e3d716e, read 38,092, 19,576 and 20,314 violations in its first three
+  iterations, against run 13's 30,823, 10,464 and 11,068, and was stopped there (top
+  run record 15): the copies have not yet shown a better detailed route, and where
+  its violations lie was not read.
+- The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
+  stage than run 13's enables did, and the balance of their gated branches has been
+  read on one path of a global-route estimate only (top run record 15).
 
 - The retiming register after each reset synchronizer is a single flip-flop; a second
   stage would remove the residual metastability risk at one cycle of reset latency
@@ -118,7 +132,9 @@ views from its clock tree database, on which the top places, builds its tree and
 routes), `make top-report` (top through placement), `make top-route` (top through
 detailed route; its ECO and final stages read the partition's final views),
 `make top-eco-route` (the ECO's route again from its repaired database, after a stop
-on a pin without access point; `TOP_FINAL_SOURCE=eco_routed` then takes it),
+on a pin without access point; `TOP_FINAL_SOURCE=eco_routed` then takes it, and
+`TOP_FINAL_SOURCE=eco_route_violations` its database with violations, for a sign-off of an
+unfinished route),
 `make checks` (the project's own target checks), `make bench` (the sign-off bench
 groups alone) and `make signoff` (every level from the sources, the command and the
 checks; not yet run from a clean checkout).
