@@ -4,6 +4,17 @@
 # ----------------------------------------------------------------------------
 
 source flow/stages/kit.tcl
+
+# The last iteration comes from the file that the Makefile writes
+# (TOP_ECO_ROUTE_ITERATIONS, 15 unless given)
+set iterations_file [open $build/eco_route_iterations.txt]
+set end_iterations [string trim [read $iterations_file]]
+close $iterations_file
+if {![string is integer -strict $end_iterations] || $end_iterations < 0} {
+  error "eco_route_iterations.txt holds '$end_iterations', not an iteration number"
+}
+puts "ECO route restart: iterations 0 to $end_iterations"
+
 read_db $build/eco_repaired.odb
 set block [ord::get_db_block]
 
@@ -59,7 +70,7 @@ if {[llength [unrouted_nets $block 1]] > 0} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
 detailed_route \
-  -droute_end_iter 15 \
+  -droute_end_iter $end_iterations \
   -output_drc $build/logs/eco_route_violations.rpt \
   -verbose    1
 set violations [detailed_route_num_drvs]
