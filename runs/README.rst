@@ -27,7 +27,12 @@ before the ECO (``TOP_FINAL_SOURCE=routed``), whose four iterations end with
 violations by design. (c) run 14's ECO route left 8,376 nets that its repair
 had created without guide and unrouted, and its sign-off (every group but
 mutants and coverage) reads them without wire; its DRC column is the route's
-own count. (d) stopped after its third iteration.
+own count. (d) stopped after its third iteration. (e) run 16's detailed-route
+slacks are those of its extraction at the start of the ECO; its ECO row is
+the repair's own estimate; its sign-off is of the ECO route's database with
+violations (``TOP_FINAL_SOURCE=eco_route_violations``) after eight
+iterations, and its DRC column counts the route violations that sign-off
+lists. (f) global route of a variant not on main (``16-variants.patch``).
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -80,4 +85,9 @@ yellowfin_gemv/15b gated copies            (none)   global route  -134.8    -20,
 yellowfin_gemv/15c inverters beside copies (none)   global route  -97.3     -20,056    -52.2    0         --     108,407 um2 die
 yellowfin_gemv/15c detailed route (d)      (none)   detail route  --        --         --       --        20,314 108,407 um2 die
 yellowfin_gemv/15-broadcast-copies (15d)   e3d716e  global route  -141.4    -17,170    -72.7    207       --     108,407 um2 die
+yellowfin_gemv/16 detailed route (e)       34daea1  detail route  -168.6    -11,574    -125.6   --        6,195  108,407 um2 die
+yellowfin_gemv/16 ECO repair (e)           34daea1  ECO           -44.0     --         -24.4    --        --     108,407 um2 die
+yellowfin_gemv/16-copies-route-eco (e)     3374fcf  sign-off      -332.6    -37,630    -6.0     --        4,511  108,407 um2 die
+yellowfin_gemv/16b south copies (f)        (none)   global route  -168.3    -16,334    -37.7    353       --     108,407 um2 die
+yellowfin_gemv/16c and wider gap (f)       (none)   global route  -237.3    -16,520    -36.9    269       --     108,407 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

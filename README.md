@@ -11,7 +11,7 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
-![yellowfin_gemv, unfinished ECO route (top run 14)](runs/yellowfin_gemv/14-routed.png)
+![yellowfin_gemv, unfinished ECO route (top run 16)](runs/yellowfin_gemv/16-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
 are in, and CI (`make ci`) last passed from a clean clone at 0f42618 (exit 0, about 16 minutes). The partition
@@ -19,21 +19,23 @@ is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups 
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13). Its clock
 trunk layer share (90.1%) still misses the 95% target, which the command does not
-measure. The top is not signed off. Its latest sign-off (top run 14 at
-258acac, every group but mutants and coverage) is of its ECO database with
-the route unfinished: the ECO's route ended its 16 iterations with 2,155
-violations, nearly all over the north-east partition's shared block pins, and left
-the 8,376 nets that the ECO's repair had created unrouted, because its incremental
-global route gave them no guide. That sign-off's timing (setup -65.7 ps, shift hold
--132.0 ps) therefore reads those nets without wire. The ECO now gives such nets a
-guide and stops on any net left open (ac270d5), not yet run. The route's limit is
-the mirrored north row: with one broadcast copy for each column, every block bit
-turned sideways over the pins to reach the south partition. Since e3d716e each
-partition has its own gated broadcast copy over its pins (top run record 15), which
-at global route improves setup from -208.5 to -141.4 ps and slew violations from
-2,784 to 2,153, and takes a third of the cells out of the channel; its detailed
-route, ECO and sign-off have not been run, so the top's figures below are those of
-run 13's and 14's floorplan. Every miss is in `signoff/pending`, and `make signoff`
+measure. The top is not signed off. Its latest full sign-off (top run 16,
+every group, at 3374fcf) is of its ECO database with the route unfinished, on the
+floorplan of e3d716e, where each partition has its own gated broadcast copy over its
+pins. The ECO's route was stopped after eight of its iterations, at 4,428
+violations, so that the sign-off ended inside the session; every net is routed (the
+fix of ac270d5 held), and the parasitics group passes. The copies emptied the
+channel between the rows of violations, but the band's lowest rows over the
+north-west partition's pins, where both west copies, the south copy's inverters and
+the read data's repair buffers stand at up to 99% of the cell area beside the west
+SRAM gap, hold 4,323 of them, with 243 shorts, one of them through the
+south-west partition's clock feed. The sign-off reads setup -332.6 ps (a control
+path from the sequencer to the south-east partition through 15 buffers) and 4,665
+data pins over the slew limit; the flat clock check reads insertion 711.7 ps and skew
+226.6 ps, with the latest sink in the south-west partition behind that feed. The shift
+mode's scan-port hold miss (-132.0 ps in run 14) is closed by the ECO's shift budgets
+(-5.3 ps left, one endpoint). Two placement variants against the band's crowding
+were judged at global route and are not adopted (top run record 16). Every miss is in `signoff/pending`, and `make signoff`
 has not been run as one command. The table below gives each target against its
 measured figure and the run behind it; run records are under `runs/`.
 
@@ -41,7 +43,10 @@ RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a rev
 a failing test. The RTL changed once since, at 19d810b, for findings 13 to 15 of the
 design review (a partial-sum read during a write of its word, an asynchronous reset
 edge reaching the FIFO pointer, and a short core reset losing weight beats); see
-`doc/design_review.rst`. With those changes the partition's outline at 48% utilization
+`doc/design_review.rst`. It changed again at e3d716e, for the top's route: the
+broadcast register has one copy for each partition, each on its own clock gate, in
+place of one for each column, whose bits turned sideways over the mirrored north
+row's pins (top run records 14 and 15); the outline did not change. With the review's changes the partition's outline at 48% utilization
 grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 394.092 x 246.240 um to 399.222 x 249.480 um (99,598 um2, 1.600:1; top run 06). The
 taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
@@ -55,20 +60,20 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 510.5 | bench `+test=rate`, same run | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff coverage, partition sign-off of run 11 (0a98770) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -65.7 ps (run 14, open nets), -217.3 ps (run 13); flat -79.2 ps (run 14), -230.2 ps (run 13) | partition sign-off of runs 12 (b8a1086) and 13; top run 14 sign-off at 258acac (unfinished ECO route, 8,376 nets open) and `checks/flat_timing.sh`, `checks/clock_tree_flat.sh` on it; top run 13 sign-off at 38846a4 (route before the ECO) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top -132.0 ps (shift, SS), +10.9 ps (func, SS), +3.1 ps (func, FF) (run 14, open nets); run 13: -138.5, -43.8, -30.4 ps; flat -125.5 ps (shift, SS, run 14) | partition runs 12 and 13 sign-off; top run 14 sign-off at 258acac (unfinished ECO route, 8,376 nets open) and `checks/flat_timing.sh`, `checks/clock_tree_flat.sh` on it; top run 13 sign-off at 38846a4 (route before the ECO) | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 210 pins, worst 256.7 ps (run 14, open nets); 4,366 pins, worst 684.8 ps (run 13) | partition runs 12 and 13 sign-off; top runs 14 and 13 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 113.7 ps at TT (33 of 9,381 pins over, run 14), 129.0 ps (run 13); flat 256.7 ps at the south-east partition's tap input (run 14), 373.6 ps (run 13) | partition run 11 sign-off; top run 14 sign-off at 258acac (unfinished ECO route, 8,376 nets open) and `checks/flat_timing.sh`, `checks/clock_tree_flat.sh` on it; top run 13 sign-off at 38846a4 (route before the ECO) | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 93.2% (run 14), 94.0% (run 13) | partition runs 11 and 13, top runs 13 and 14, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 684.4 ps flat (run 14, open nets), 739.7 ps (run 13); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 14 and 13; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 132.8 ps flat (run 14, open nets), 182.3 ps (run 13); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 14 and 13; partition run 11 sign-off | open |
+| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 16 sign-off at 3374fcf | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 16 sign-off at 3374fcf | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -332.6 ps (run 16, unfinished ECO route, all nets routed), -65.7 ps (run 14, 8,376 nets open), -217.3 ps (run 13); flat -364.3 ps (run 16) | partition sign-off of runs 12 (b8a1086) and 13; top run 16 sign-off at 3374fcf (ECO route stopped after eight iterations) and `checks/flat_timing.sh` on it; runs 14 (258acac) and 13 (38846a4) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top -5.3 ps (func and shift, SS), -6.0 ps (func, FF) (run 16); run 14: -132.0 ps (shift, SS, open nets); flat -5.3 ps (SS), -5.8 ps (FF) (run 16) | partition runs 12 and 13 sign-off; top run 16 sign-off at 3374fcf and `checks/flat_timing.sh` on it; run 14 at 258acac | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 4,665 pins, worst 821.6 ps (run 16); 210 pins (run 14, open nets); 4,366 pins (run 13) | partition runs 12 and 13 sign-off; top runs 16, 14 and 13 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 79.6 ps at TT (14 of 10,661 pins over, run 16), 113.7 ps (run 14); flat 253.8 ps at the south-west partition's tap input (run 16) | partition run 11 sign-off; top run 16 sign-off at 3374fcf and `checks/clock_tree_flat.sh` on it; run 14 at 258acac | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 92.2% (run 16), 93.2% (run 14) | partition runs 11 and 13, top runs 16 and 14, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | 711.7 ps flat (run 16), 684.4 ps (run 14, open nets); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 16 and 14; partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 226.6 ps flat (run 16), 132.8 ps (run 14, open nets); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 16 and 14; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 0.94% (run 14), 0.91% VDD and 0.69% VSS (run 13) | partition runs 12 and 13 sign-off; top runs 14 (258acac) and 13 (38846a4) sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 14: 2,177 route violations, 285 DRC markers, 61 LVS shorts and 8,376 open nets (the ECO's unrouted new nets); run 13: 2,691, 242 and 246 shorts | partition runs 12 and 13 sign-off; top runs 14 and 13 sign-off | partition met, top open |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.19% at 265.8 mW for all levels (run 16), 0.94% (run 14) | partition runs 12 and 13 sign-off; top runs 16 (3374fcf) and 14 (258acac) sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 16: 4,511 route violations, 526 DRC markers in 227 of 1,134 windows, 243 LVS shorts and no open net; run 14: 2,177, 285, 61 shorts and 8,376 open nets | partition runs 12 and 13 sign-off; top runs 16 and 14 sign-off | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops) | partition run 08, top runs 06 and 15 (e3d716e) | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -81,13 +86,16 @@ cells.
 Known weaknesses, beside the misses above:
 
 - The top's ECO route has not converged on any floorplan: run 13's route plateaued
-  near 2,200 violations after 16 iterations (top run record 14). The ECO's fix for
-  nets without guide (ac270d5) and the broadcast copies (e3d716e) have not been
-  through a detailed route of their own. 15c's detailed route, the nearest variant
-  to e3d716e, read 38,092, 19,576 and 20,314 violations in its first three
-  iterations, against run 13's 30,823, 10,464 and 11,068, and was stopped there (top
-  run record 15): the copies have not yet shown a better detailed route, and where
-  its violations lie was not read.
+  near 2,200 violations after 16 iterations (top run record 14), and run 16's,
+  on the broadcast copies of e3d716e, was stopped at 4,428 after eight, nearly all
+  in the band's lowest rows over the north-west partition's pins (top run record
+  16). Placing the south copies in the channel (variant 16b) takes that wall from
+  30 rows to 10 but has been judged at global route only, where it read 27 ps worse
+  setup and more M7 overflow over the north row.
+- The top's worst setup path in run 16 is a sequencer control output
+  (``layer_rows``) that crosses the die to the south-east partition in one cycle
+  through 15 buffers; whether those control outputs may take more than one cycle
+  has not been studied.
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
