@@ -141,8 +141,14 @@ pending row, which is removed (no net lacks parasitics now), ``rebuilt``,
 ``clocks`` and ``electrical`` stayed open (excerpts in ``16-signoff.txt``).
 The ``levels`` group failed because the partition's passing run (run 13's, at
 38846a4) predates e3d716e's change to the top's RTL, which the partition's
-own sign-off reads; the partition's sign-off was started again at 3374fcf,
-and its result is not in this commit. The ``record`` group failed on cell area, setup, hold, timed
+own sign-off reads. The partition's full sign-off was run again at 3374fcf
+(``signoff run signoff/gemv_partition.toml -j 10 --out
+build/signoff/gemv_partition-16``): SIGNOFF PASS, 28 groups passed, with the
+same figures as run 13's (setup +7.6 ps, hold +5.3 ps). The top's ``levels``
+group then passed in a run of its own (``--only levels,record``, ``--out
+build/signoff/top16-levels``); the ``record`` group cannot run without the
+groups that give its figures, and stopped there with an error, so it has not
+been run against the updated ``runs/signoff.csv``. The ``record`` group failed on cell area, setup, hold, timed
 endpoints and wire length against run 13's recorded figures; ``runs/signoff.csv``
 now holds this run's figures for the top. The ``rebuilt`` group
 stopped with an error in it, since the build folder held no bump plan
