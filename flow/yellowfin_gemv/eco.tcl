@@ -105,6 +105,18 @@ foreach net [$block getNets] {
   }
 }
 
+# The south copies' output nets were held from repair at placement, since
+# the estimate overstated their wire's resistance. The extraction is read
+# here, so they are released.
+set released 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "Nets released from the placement's hold: $released"
+
 set eco_setup_margin 10
 set eco_hold_margin  1
 

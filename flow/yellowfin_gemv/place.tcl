@@ -115,6 +115,17 @@ puts "M6 blockages over the SRAM row: $m6_count"
 # record 15, variant b). The inverter of a south copy is therefore set
 # beside its flip-flop, in the ten rows above the copies, and held there
 # through global placement like the flip-flop, so that it drives the wire.
+#
+# That wire crosses the north partition on M7, the only layer over it, but
+# the placement estimate gives every signal wire the kit's average of
+# 32 ohm/um against M7's 12.5, so repair read each south bit at 119 ps of
+# slew and set four buffers on it, two in the band's lowest row and two in
+# the channel: 5,000 cells, half of them in the band's crowded west part
+# (top run record 16). The inverter is therefore an INVx8, which reads 88 ps
+# on the estimate and 55 ps with M7's resistance, and its net is held from
+# repair until the ECO, which reads the routed extraction and clears the hold.
+set south_inverter [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
+set held_nets      0
 set dbu        [$block getDefUnits]
 set core       [$block getCoreArea]
 set site       [expr {round($site_width * $dbu)}]
@@ -181,8 +192,25 @@ foreach inst [$block getInsts] {
         error "[$register getName] does not drive one inverter"
       }
       set inverter [lindex $sinks 0]
+      $inverter swapMaster $south_inverter
       $inverter setLocation $x [expr {$copy_row + (10 + $index % 10) * $row}]
       $inverter setPlacementStatus FIRM
+      foreach output [$inverter getITerms] {
+        if {![$output isOutputSignal]} {
+          continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+          }
+        }
+        if {[llength $loads] != 1 || [lindex $loads 0] ne $inst} {
+          error "[$inverter getName] does not drive [$inst getName] alone"
+        }
+        [$output getNet] setDoNotTouch 1
+        incr held_nets
+      }
       lappend copy_registers [list $x $inverter]
     }
     incr index
@@ -191,6 +219,7 @@ foreach inst [$block getInsts] {
           [$inst getName] $index [expr {double($copy_row) / $dbu}] [llength $copy_registers]]
   set registers [concat $registers $copy_registers]
 }
+puts "South copies' output nets held from repair: $held_nets"
 
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
