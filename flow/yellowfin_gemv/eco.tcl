@@ -13,6 +13,17 @@ foreach corner $corners {
     read_liberty -corner $corner $block_views/${master}_$corner.lib
   }
 }
+
+# Last iteration of the route, read first so that a bad value stops the
+# stage before the repair
+set iterations_file [open $build/eco_route_iterations.txt]
+set end_iterations [string trim [read $iterations_file]]
+close $iterations_file
+if {![string is integer -strict $end_iterations] || $end_iterations < 0} {
+  error "eco_route_iterations.txt holds '$end_iterations', not an iteration number"
+}
+puts "ECO route: iterations 0 to $end_iterations"
+
 read_db $build/$source.odb
 foreach corner $corners {
   read_spef -corner $corner $build/$source.$corner.spef
@@ -256,9 +267,10 @@ write_db $build/eco_repaired.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
 # The route of the whole top was still falling at its tenth iteration (top
-# run record 10), so this one stops after fifteen.
+# run record 10), so this one stops after fifteen unless make gives another
+# last iteration (TOP_ECO_ROUTE_ITERATIONS, read at the top).
 detailed_route \
-  -droute_end_iter 15 \
+  -droute_end_iter $end_iterations \
   -output_drc $build/logs/eco_violations.rpt \
   -verbose    1
 set violations [detailed_route_num_drvs]

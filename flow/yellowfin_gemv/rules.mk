@@ -115,21 +115,21 @@ $(eval $(call top_stage,flow/yellowfin_gemv/stitch.tcl,placed.odb,stitched.odb,$
 $(eval $(call top_stage,flow/yellowfin_gemv/cts.tcl,stitched.odb,cts.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER)))
 $(eval $(call top_stage,flow/yellowfin_gemv/grt.tcl,cts.odb,grt.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl))
 $(eval $(call top_stage,flow/yellowfin_gemv/drt.tcl,grt.odb,routed.odb))
-$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,$(TOP_ECO_SOURCE).odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef,$(TOP_FINAL_VIEWS)))
-$(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef
-
-# A restart of the ECO's route from the database that the ECO writes before
-# its route, for a route that stopped on a pin without access point
-# (DRT-1231). TOP_FINAL_SOURCE=eco_routed takes its database.
-#
-# TOP_ECO_ROUTE_ITERATIONS sets the restart's last iteration (15, as in the
-# ECO, unless given). Its value is written to a file that the stage's key
-# reads, so that a new value routes again.
+# TOP_ECO_ROUTE_ITERATIONS sets the last iteration of the ECO's route and of
+# its restart (15 unless given). Its value is written to a file that both
+# stages' keys read, so that a new value routes again.
 TOP_ECO_ROUTE_ITERATIONS ?= 15
 $(TOP_BUILD)/eco_route_iterations.txt: FORCE
 	@mkdir -p $(TOP_BUILD)
 	@echo $(TOP_ECO_ROUTE_ITERATIONS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,$(TOP_ECO_SOURCE).odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/eco_route_iterations.txt,$(TOP_FINAL_VIEWS)))
+$(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/eco_route_iterations.txt
+
+# A restart of the ECO's route from the database that the ECO writes before
+# its route, for a route that stopped on a pin without access point
+# (DRT-1231). TOP_FINAL_SOURCE=eco_routed takes its database.
 $(eval $(call top_stage,flow/yellowfin_gemv/eco_route.tcl,eco_repaired.odb,eco_routed.odb,$(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/eco_route_iterations.txt))
 $(TOP_BUILD)/eco_routed.odb.key: $(TOP_BUILD)/eco_route_iterations.txt
 top-eco-route: $(TOP_BUILD)/eco_routed.odb

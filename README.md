@@ -139,11 +139,13 @@ Other targets: `make LEVEL=gemv_partition report` (partition through placement),
 views from its clock tree database, on which the top places, builds its tree and
 routes), `make top-report` (top through placement), `make top-route` (top through
 detailed route; its ECO and final stages read the partition's final views),
+`make top-eco` (the ECO's repair and route on the routed database),
 `make top-eco-route` (the ECO's route again from its repaired database, after a stop
-on a pin without access point; `TOP_ECO_ROUTE_ITERATIONS` sets its last iteration, 15 unless given;
-`TOP_FINAL_SOURCE=eco_routed` then takes it, and
+on a pin without access point; `TOP_FINAL_SOURCE=eco_routed` then takes it, and
 `TOP_FINAL_SOURCE=eco_route_violations` its database with violations, for a sign-off of an
-unfinished route),
+unfinished route). `TOP_ECO_ROUTE_ITERATIONS` sets the last iteration of both routes,
+15 unless given; `TOP_FINAL_SOURCE=eco_violations` takes the ECO's own database when its
+route ends with violations.
 `make checks` (the project's own target checks), `make bench` (the sign-off bench
 groups alone) and `make signoff` (every level from the sources, the command and the
 checks; not yet run from a clean checkout).
