@@ -33,6 +33,9 @@ the repair's own estimate; its sign-off is of the ECO route's database with
 violations (``TOP_FINAL_SOURCE=eco_route_violations``) after eight
 iterations, and its DRC column counts the route violations that sign-off
 lists. (f) global route of a variant not on main (``16-variants.patch``).
+(g) as (e), for run 17: its sign-off is of the ECO's own database with
+violations (``TOP_FINAL_SOURCE=eco_violations``) after the route's last
+iteration (``TOP_ECO_ROUTE_ITERATIONS=5``).
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -90,4 +93,8 @@ yellowfin_gemv/16 ECO repair (e)           34daea1  ECO           -44.0     --  
 yellowfin_gemv/16-copies-route-eco (e)     3374fcf  sign-off      -332.6    -37,630    -6.0     --        4,511  108,407 um2 die
 yellowfin_gemv/16b south copies (f)        (none)   global route  -168.3    -16,334    -37.7    353       --     108,407 um2 die
 yellowfin_gemv/16c and wider gap (f)       (none)   global route  -237.3    -16,520    -36.9    269       --     108,407 um2 die
+yellowfin_gemv/17 south copies' drivers    740f641  global route  -158.7    -22,450    -56.5    120       --     108,407 um2 die
+yellowfin_gemv/17 detailed route (g)       740f641  detail route  -171.0    -20,624    -118.0   --        2,745  108,407 um2 die
+yellowfin_gemv/17 ECO repair (g)           5fb7b25  ECO           -39.1     --         -8.8     --        --     108,407 um2 die
+yellowfin_gemv/17-south-copy-drivers (g)   5fb7b25  sign-off      -302.7    -60,590    +1.4     --        1,897  108,407 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

@@ -11,32 +11,32 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
-![yellowfin_gemv, unfinished ECO route (top run 16)](runs/yellowfin_gemv/16-routed.png)
+![yellowfin_gemv, unfinished ECO route (top run 17)](runs/yellowfin_gemv/17-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) last passed from a clean clone at 53eb710 (exit 0, about 20 minutes). The partition
+are in, and CI (`make ci`) last passed from a clean clone at 740f641 (exit 0, about 20 minutes). The partition
 is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf with the same result, top run record 16). Its clock
 trunk layer share (90.1%) still misses the 95% target, which the command does not
-measure. The top is not signed off. Its latest full sign-off (top run 16,
-every group, at 3374fcf) is of its ECO database with the route unfinished, on the
+measure. The top is not signed off. Its latest full sign-off (top run 17,
+every group, at 5fb7b25) is of its ECO database with the route unfinished, on the
 floorplan of e3d716e, where each partition has its own gated broadcast copy over its
-pins. The ECO's route was stopped after eight of its iterations, at 4,428
-violations, so that the sign-off ended inside the session; every net is routed (the
-fix of ac270d5 held), and the parasitics group passes. The copies emptied the
-channel between the rows of violations, but the band's lowest rows over the
-north-west partition's pins, where both west copies, the south copy's inverters and
-the read data's repair buffers stand at up to 99% of the cell area beside the west
-SRAM gap, hold 4,323 of them, with 243 shorts, one of them through the
-south-west partition's clock feed. The sign-off reads setup -332.6 ps (a control
-path from the sequencer to the south-east partition through 15 buffers) and 4,665
-data pins over the slew limit; the flat clock check reads insertion 711.7 ps and skew
-226.6 ps, with the latest sink in the south-west partition behind that feed. The shift
-mode's scan-port hold miss (-132.0 ps in run 14) is closed by the ECO's shift budgets
-(-5.3 ps left, one endpoint). Two placement variants against the band's crowding
-were judged at global route and are not adopted (top run record 16). Every miss is in `signoff/pending`, and `make signoff`
-has not been run as one command. The table below gives each target against its
+pins. Since 740f641 each south copy drives its wire over the north partition from an
+INVx8 that no repair buffers before the ECO, which took about 2,300 buffers out of the
+band at placement. The ECO's route ended after its last iteration
+(`TOP_ECO_ROUTE_ITERATIONS=5`, so that the sign-off ended inside the session) at 1,835
+violations, against run 16's 4,428, with every net routed; 1,537 of them lie in one
+20 x 20 um box under the first west SRAM, where the band's north-west traffic crosses
+the drops to the north-west partition's block pins (top run record 17). The sign-off
+passes 24 groups, hold among them (+1.4 ps at SS) and port skew; it reads setup
+-302.7 ps (the north-west partition's drain flag to the result merger), 3,234 data
+pins over the slew limit, 147 shorts, 262 DRC markers and a clock slew of 129.3 ps at
+TT, all on that unfinished route. Every miss is in `signoff/pending`, and `make signoff`
+has not been run as one command from a clean checkout: at the flow's present run
+times (about 70 minutes for the partition, 50 to the top's global route, 60 for its
+detailed route, 90 for the ECO and 40 for the sign-off) it does not fit in one working
+session. The table below gives each target against its
 measured figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
@@ -60,20 +60,20 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 510.5 | bench `+test=rate`, same run | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
-| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 16 sign-off at 3374fcf | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 16 sign-off at 3374fcf | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -332.6 ps (run 16, unfinished ECO route, all nets routed), -65.7 ps (run 14, 8,376 nets open), -217.3 ps (run 13); flat -364.3 ps (run 16) | partition sign-off of runs 12 (b8a1086) and 13; top run 16 sign-off at 3374fcf (ECO route stopped after eight iterations) and `checks/flat_timing.sh` on it; runs 14 (258acac) and 13 (38846a4) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top -5.3 ps (func and shift, SS), -6.0 ps (func, FF) (run 16); run 14: -132.0 ps (shift, SS, open nets); flat -5.3 ps (SS), -5.8 ps (FF) (run 16) | partition runs 12 and 13 sign-off; top run 16 sign-off at 3374fcf and `checks/flat_timing.sh` on it; run 14 at 258acac | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 4,665 pins, worst 821.6 ps (run 16); 210 pins (run 14, open nets); 4,366 pins (run 13) | partition runs 12 and 13 sign-off; top runs 16, 14 and 13 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 79.6 ps at TT (14 of 10,661 pins over, run 16), 113.7 ps (run 14); flat 253.8 ps at the south-west partition's tap input (run 16) | partition run 11 sign-off; top run 16 sign-off at 3374fcf and `checks/clock_tree_flat.sh` on it; run 14 at 258acac | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 92.2% (run 16), 93.2% (run 14) | partition runs 11 and 13, top runs 16 and 14, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 711.7 ps flat (run 16), 684.4 ps (run 14, open nets); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 16 and 14; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 226.6 ps flat (run 16), 132.8 ps (run 14, open nets); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 16 and 14; partition run 11 sign-off | open |
+| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 17 sign-off at 5fb7b25 | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -302.7 ps (run 17, unfinished ECO route, all nets routed), -332.6 ps (run 16), -65.7 ps (run 14, 8,376 nets open); flat -280.7 ps (run 17) | partition sign-off of runs 12 (b8a1086) and 13; top run 17 sign-off at 5fb7b25 (ECO route ended after its sixth iteration with 1,835 violations) and `checks/flat_timing.sh` on it; runs 16 (3374fcf) and 14 (258acac) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +1.4 ps (func and shift, SS), +5.3 ps (FF) (run 17); run 16: -6.0 ps (func, FF); flat +1.4 ps (SS), +4.4 ps (FF) (run 17) | partition runs 12 and 13 sign-off; top run 17 sign-off at 5fb7b25 and `checks/flat_timing.sh` on it; run 16 at 3374fcf | partition met, top met on an unfinished route |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 3,234 pins, worst 558.2 ps (run 17); 4,665 pins, worst 821.6 ps (run 16) | partition runs 12 and 13 sign-off; top runs 17 and 16 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 129.3 ps at TT (31 of 10,661 pins over, run 17), 79.6 ps (run 16); flat 266.1 ps at the south-west partition's tap input (run 17) | partition run 11 sign-off; top run 17 sign-off at 5fb7b25 and `checks/clock_tree_flat.sh` on it; run 16 at 3374fcf | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 92.0% (run 17), 92.2% (run 16) | partition runs 11 and 13, top runs 17 and 16, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | 670.3 ps flat (run 17), 711.7 ps (run 16); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 17 and 16; partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 186.8 ps flat (run 17), 226.6 ps (run 16); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 17 and 16; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.19% at 265.8 mW for all levels (run 16), 0.94% (run 14) | partition runs 12 and 13 sign-off; top runs 16 (3374fcf) and 14 (258acac) sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 16: 4,511 route violations, 526 DRC markers in 227 of 1,134 windows, 243 LVS shorts and no open net; run 14: 2,177, 285, 61 shorts and 8,376 open nets | partition runs 12 and 13 sign-off; top runs 16 and 14 sign-off | partition met, top open |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.17% at 265.6 mW for all levels (run 17), 1.19% (run 16) | partition runs 12 and 13 sign-off; top runs 17 (5fb7b25) and 16 (3374fcf) sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 17: 1,897 route violations, 262 DRC markers, 147 LVS shorts and no open net; run 16: 4,511, 526 and 243 | partition runs 12 and 13 sign-off; top runs 17 and 16 sign-off | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops) | partition run 08, top runs 06 and 15 (e3d716e) | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -86,16 +86,15 @@ cells.
 Known weaknesses, beside the misses above:
 
 - The top's ECO route has not converged on any floorplan: run 13's route plateaued
-  near 2,200 violations after 16 iterations (top run record 14), and run 16's,
-  on the broadcast copies of e3d716e, was stopped at 4,428 after eight, nearly all
-  in the band's lowest rows over the north-west partition's pins (top run record
-  16). Placing the south copies in the channel (variant 16b) takes that wall from
-  30 rows to 10 but has been judged at global route only, where it read 27 ps worse
-  setup and more M7 overflow over the north row.
-- The top's worst setup path in run 16 is a sequencer control output
-  (``layer_rows``) that crosses the die to the south-east partition in one cycle
-  through 15 buffers; whether those control outputs may take more than one cycle
-  has not been studied.
+  near 2,200 violations after 16 iterations (top run record 14), run 16's was
+  stopped at 4,428 after eight, and run 17's at 1,835 after six, 1,537 of them in
+  one 20 x 20 um box under the first west SRAM (top run record 17). Why that box
+  and not its mirror in the east column has been read from the reports' places
+  only (through traffic under the west SRAMs across the north-west partition's pin
+  drops) and not tested.
+- The sequencer's control outputs (``layer_rows`` and the others) cross the die to
+  the south-east partition in one cycle (-245.5 ps in run 17); whether they may
+  take more than one cycle has not been studied.
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
