@@ -14,7 +14,7 @@ partial-sum SRAMs.
 ![yellowfin_gemv, unfinished ECO route (top run 17)](runs/yellowfin_gemv/17-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) last passed from a clean clone at 740f641 (exit 0, about 20 minutes). The partition
+are in, and CI (`make ci`) last passed from a clean clone at fefc626, the commit of top run 17's record (exit 0, about 20 minutes). The partition
 is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf with the same result, top run record 16). Its clock
