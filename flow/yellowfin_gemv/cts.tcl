@@ -173,6 +173,12 @@ set middle_net [clock_buffer clk_trunk_middle $trunk_master $middle_x $trunk_y $
 # Each south-row tap therefore gets a feed buffer of the trunk's size on the
 # trunk line over it, which alone drives the wire down, and the balance puts
 # its delay buffers ahead of the feed buffer, not of the tap.
+#
+# Over the clock pin, M7 is full of the south partition's block-data wires,
+# and the south-west feed went round the first west SRAM (top run 17). The
+# feed buffer and the tap therefore stand south_feed_offset east of the pin,
+# where the north partition carries no drop, so that the feed runs straight
+# down, and the tap drives the pin along the channel.
 set taps [dict create]
 set delay_targets [dict create]
 set row_dbu [expr {round($row_height * $dbu)}]
@@ -185,7 +191,8 @@ dict for {column pins} $columns {
     set partition_box [[$iterm getInst] getBBox]
     if {[$partition_box yMax] < $band_south} {
       set pin_box [$iterm getBBox]
-      set tap_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$tap_master getWidth] / 2}]
+      set drop_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + round($south_feed_offset * $dbu)}]
+      set tap_x [expr {$drop_x - [$tap_master getWidth] / 2}]
       set tap_y [expr {[$partition_box yMax] + round($macro_halo * $dbu) + $row_dbu}]
       set tap_y [expr {[$core yMin] + (($tap_y - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
       puts [format "Tap of %s in the channel at (%.3f, %.3f) um" $partition \

@@ -51,7 +51,12 @@ if {![info exists corners] || [llength $corners] == 1} {
 set die_aspect          1.6
 set channel_width       10.8
 set south_margin        5.4
-set band_logic_height   21.6
+# The band's logic strip under the SRAMs. At 21.6 um, top run 17's routed
+# database carried 874 horizontal wire segments across x = 130 um in the
+# band under the first west SRAM (384 on M4, above the layer's derated
+# capacity there) against 334 at its mirror in the east column, and that
+# box held most of the route's violations (top run record 18, section 1).
+set band_logic_height   32.4
 set core_margin         1.08
 
 # ----------------------------------------------------------------------------
@@ -69,6 +74,15 @@ set asynchronous_ports  {core_rst_n ingress_rst_n}
 # Macros
 # ----------------------------------------------------------------------------
 set macro_halo          2.16
+# A south partition's clock feed drops over the north partition on M7, which
+# there carries the south partition's 640 block-data wires and control
+# inputs (its pins at x 46 to 143 um of its own 189). Dropped over the clock
+# pin (94.6 um), the south-west feed found no track and went round the first
+# west SRAM, 3.9 kohm and 47 fF, with 266 ps of transition at the tap (top
+# run 17). The drop and the tap stand this far east of the clock pin
+# instead, at 144.6 um, between the control inputs and the drain outputs
+# (from 145.3 um), and the tap drives the pin along the channel.
+set south_feed_offset   50.0
 set sram_channel        10.8
 # The SRAMs stand in two groups that face each other (macros.tcl): the first
 # sram_west_count mirrored, from sram_west_offset um east of the core's west
