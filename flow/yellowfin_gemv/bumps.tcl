@@ -18,9 +18,16 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 # with VDD where the column and row numbers add up to an even number and VSS
 # elsewhere. Bumps of one rail are then a bump pitch apart along the rows and
 # columns.
+#
+# The array also stays within the core, since the strips beside it carry no
+# grid. On the wider die of top run 18, a seventeenth column stood over the
+# west strip, where no strap lies.
+set core        [$block getCoreArea]
+set core_width  [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
 set step      [expr {$bump_pitch / 2.0}]
-set columns   [expr {int(floor($die_width / $step))}]
-set rows      [expr {int(floor($die_height / $step))}]
+set columns   [expr {min(int(floor($die_width / $step)), int(floor($core_width / $step)) + 1)}]
+set rows      [expr {min(int(floor($die_height / $step)), int(floor($core_height / $step)) + 1)}]
 set x_origin  [expr {($die_width - ($columns - 1) * $step) / 2.0}]
 set y_origin  [expr {($die_height - ($rows - 1) * $step) / 2.0}]
 
