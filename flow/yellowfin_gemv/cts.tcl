@@ -176,9 +176,10 @@ set middle_net [clock_buffer clk_trunk_middle $trunk_master $middle_x $trunk_y $
 #
 # Over the clock pin, M7 is full of the south partition's block-data wires,
 # and the south-west feed went round the first west SRAM (top run 17). The
-# feed buffer and the tap therefore stand south_feed_offset east of the pin,
-# where the north partition carries no drop, so that the feed runs straight
-# down, and the tap drives the pin along the channel.
+# feed therefore drops south_feed_offset east of the pin, where the north
+# partition carries no drop, into a buffer of the trunk's size in the
+# channel, which drives the channel run to the tap beside the pin. Driven by
+# the tap itself, that run was a net of the pin and took M4 (top run 18).
 set taps [dict create]
 set delay_targets [dict create]
 set row_dbu [expr {round($row_height * $dbu)}]
@@ -191,14 +192,17 @@ dict for {column pins} $columns {
     set partition_box [[$iterm getInst] getBBox]
     if {[$partition_box yMax] < $band_south} {
       set pin_box [$iterm getBBox]
-      set drop_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + round($south_feed_offset * $dbu)}]
-      set tap_x [expr {$drop_x - [$tap_master getWidth] / 2}]
+      set pin_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set drop_x [expr {$pin_x + round($south_feed_offset * $dbu) - [$trunk_master getWidth] / 2}]
+      set tap_x  [expr {$pin_x - [$tap_master getWidth] / 2}]
       set tap_y [expr {[$partition_box yMax] + round($macro_halo * $dbu) + $row_dbu}]
       set tap_y [expr {[$core yMin] + (($tap_y - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
-      puts [format "Tap of %s in the channel at (%.3f, %.3f) um" $partition \
-              [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
-      set tap_input [clock_buffer clk_feed_$partition $trunk_master $tap_x \
-                       [expr {$trunk_y - $row_dbu}] $feed]
+      puts [format "Tap of %s in the channel at (%.3f, %.3f) um, its feed dropping at %.3f um" \
+              $partition [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}] \
+              [expr {double($drop_x) / $dbu}]]
+      set drop_input [clock_buffer clk_feed_$partition $trunk_master $drop_x \
+                        [expr {$trunk_y - $row_dbu}] $feed]
+      set tap_input  [clock_buffer clk_drop_$partition $trunk_master $drop_x $tap_y $drop_input]
       dict set delay_targets $partition [$block findInst clk_feed_$partition]
     } else {
       set tap_input $feed
