@@ -36,6 +36,11 @@ lists. (f) global route of a variant not on main (``16-variants.patch``).
 (g) as (e), for run 17: its sign-off is of the ECO's own database with
 violations (``TOP_FINAL_SOURCE=eco_violations``) after the route's last
 iteration (``TOP_ECO_ROUTE_ITERATIONS=5``).
+(h) as (e), for run 18: its sign-off is of the ECO restart's database with
+violations (``TOP_FINAL_SOURCE=eco_route_violations``) after six iterations;
+its hold is the flat check's worst, since sign-off lists only that hold passes.
+(i) from run 18's placement (run 19: branch ``spread-inverters``, the south
+copies' inverters over 40 rows; run 20: the clock tree of ed1d38a).
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -97,4 +102,10 @@ yellowfin_gemv/17 south copies' drivers    740f641  global route  -158.7    -22,
 yellowfin_gemv/17 detailed route (g)       740f641  detail route  -171.0    -20,624    -118.0   --        2,745  108,407 um2 die
 yellowfin_gemv/17 ECO repair (g)           5fb7b25  ECO           -39.1     --         -8.8     --        --     108,407 um2 die
 yellowfin_gemv/17-south-copy-drivers (g)   5fb7b25  sign-off      -302.7    -60,590    +1.4     --        1,897  108,407 um2 die
+yellowfin_gemv/18 band and south feeds      c32080d  global route  -121.6    -20,219    -39.8    0         --     117,589 um2 die
+yellowfin_gemv/18 detailed route (h)        c32080d  detail route  -109.8    --         -139.2   --        2,674  117,589 um2 die
+yellowfin_gemv/18 ECO repair (h)            c32080d  ECO           -54.0     --         +1.0     --        --     117,589 um2 die
+yellowfin_gemv/18-band-height-feeds (h)     056dd09  sign-off      -234.1    -55,540    +2.7     --        183    117,589 um2 die
+yellowfin_gemv/19 spread inverters (i)      (none)   global route  -125.4    -20,685    -33.2    0         --     117,589 um2 die
+yellowfin_gemv/20 feed drop buffers (i)     ed1d38a  global route  -100.3    -18,496    -44.3    0         --     117,589 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

@@ -19,20 +19,18 @@ is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups 
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf with the same result, top run record 16). Its clock
 trunk layer share (90.1%) still misses the 95% target, which the command does not
-measure. The top is not signed off. Its latest full sign-off (top run 17,
-every group, at 5fb7b25) is of its ECO database with the route unfinished, on the
-floorplan of e3d716e, where each partition has its own gated broadcast copy over its
-pins. Since 740f641 each south copy drives its wire over the north partition from an
-INVx8 that no repair buffers before the ECO, which took about 2,300 buffers out of the
-band at placement. The ECO's route ended after its last iteration
-(`TOP_ECO_ROUTE_ITERATIONS=5`, so that the sign-off ended inside the session) at 1,835
-violations, against run 16's 4,428, with every net routed; 1,537 of them lie in one
-20 x 20 um box under the first west SRAM, where the band's north-west traffic crosses
-the drops to the north-west partition's block pins (top run record 17). The sign-off
-passes 24 groups, hold among them (+1.4 ps at SS) and port skew; it reads setup
--302.7 ps (the north-west partition's drain flag to the result merger), 3,234 data
-pins over the slew limit, 147 shorts, 262 DRC markers and a clock slew of 129.3 ps at
-TT, all on that unfinished route. Every miss is in `signoff/pending`, and `make signoff`
+measure. The top is not signed off. Its latest full sign-off (top run 18, every group,
+at 056dd09) is of its ECO database with the route unfinished, on the floorplan of
+c32080d: the band's logic strip under the SRAMs is 32.4 um high in place of 21.6 um,
+and each south partition's clock feed drops over the north partition where no
+block-data wire runs. The ECO's route ended after its last iteration
+(`TOP_ECO_ROUTE_ITERATIONS=5`) at 174 violations with every net routed (run 17:
+1,835), most of them in the rows of the south copies' output inverters (top run
+record 18). The sign-off reads setup -234.1 ps (the sequencer's `layer_rows` to the
+south-east partition), output setup -137.4 ps, 3,315 data pins over the slew limit,
+183 route violations, 38 shorts and a clock slew of 228.3 ps at TT on gated copy
+clocks; hold passes. Flat, insertion is 620.0 ps and skew 113.8 ps (run 17: 670.3 and
+186.8 ps). Every miss is in `signoff/pending`, and `make signoff`
 has not been run as one command from a clean checkout: at the flow's present run
 times (about 70 minutes for the partition, 50 to the top's global route, 60 for its
 detailed route, 90 for the ECO and 40 for the sign-off) it does not fit in one working
@@ -50,7 +48,8 @@ row's pins (top run records 14 and 15); the outline did not change. With the rev
 grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 394.092 x 246.240 um to 399.222 x 249.480 um (99,598 um2, 1.600:1; top run 06). The
 taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
-(108,407 um2, 1.600:1).
+(108,407 um2, 1.600:1), and the band's logic strip of 32.4 um in place of 21.6 um
+(top run 18, c32080d) makes it 433.782 x 271.080 um (117,589 um2, 1.600:1).
 
 ## Targets and results
 
@@ -62,18 +61,18 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 17 sign-off at 5fb7b25 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -302.7 ps (run 17, unfinished ECO route, all nets routed), -332.6 ps (run 16), -65.7 ps (run 14, 8,376 nets open); flat -280.7 ps (run 17) | partition sign-off of runs 12 (b8a1086) and 13; top run 17 sign-off at 5fb7b25 (ECO route ended after its sixth iteration with 1,835 violations) and `checks/flat_timing.sh` on it; runs 16 (3374fcf) and 14 (258acac) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +1.4 ps (func and shift, SS), +5.3 ps (FF) (run 17); run 16: -6.0 ps (func, FF); flat +1.4 ps (SS), +4.4 ps (FF) (run 17) | partition runs 12 and 13 sign-off; top run 17 sign-off at 5fb7b25 and `checks/flat_timing.sh` on it; run 16 at 3374fcf | partition met, top met on an unfinished route |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 3,234 pins, worst 558.2 ps (run 17); 4,665 pins, worst 821.6 ps (run 16) | partition runs 12 and 13 sign-off; top runs 17 and 16 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 129.3 ps at TT (31 of 10,661 pins over, run 17), 79.6 ps (run 16); flat 266.1 ps at the south-west partition's tap input (run 17) | partition run 11 sign-off; top run 17 sign-off at 5fb7b25 and `checks/clock_tree_flat.sh` on it; run 16 at 3374fcf | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 92.0% (run 17), 92.2% (run 16) | partition runs 11 and 13, top runs 17 and 16, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 670.3 ps flat (run 17), 711.7 ps (run 16); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 17 and 16; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 186.8 ps flat (run 17), 226.6 ps (run 16); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 17 and 16; partition run 11 sign-off | open |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -234.1 ps (run 18, ECO route ended after its sixth iteration with 174 violations, all nets routed), -302.7 ps (run 17), -332.6 ps (run 16); flat -264.2 ps (run 18) | partition sign-off of runs 12 (b8a1086) and 13; top run 18 sign-off at 056dd09 and `checks/flat_timing.sh` on it; runs 17 (5fb7b25) and 16 (3374fcf) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top passes in both modes at every corner (run 18 sign-off), flat +10.7 ps (SS), +2.7 ps (FF) (run 18); run 17: +1.4 ps | partition runs 12 and 13 sign-off; top run 18 sign-off at 056dd09 and `checks/flat_timing.sh` on it; run 17 at 5fb7b25 | partition met, top met on an unfinished route |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 3,315 pins, worst 603.8 ps at a south-west copy pin (run 18); 3,234 pins, worst 558.2 ps (run 17) | partition runs 12 and 13 sign-off; top runs 18 and 17 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 228.3 ps at TT (13 of 10,661 pins over, gated copy clocks, run 18), 129.3 ps (run 17); flat 236.1 ps at u_broadcast/block_valid[2] (run 18), 266.1 ps at the south-west tap input (run 17) | partition run 11 sign-off; top run 18 sign-off at 056dd09 and `checks/clock_tree_flat.sh` on it; run 17 at 5fb7b25 | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 85.9% (run 18, 100 um on M4 in the new south tap nets, moved by ed1d38a), 92.0% (run 17) | partition runs 11 and 13, top runs 18 and 17, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | 620.0 ps flat (run 18), 670.3 ps (run 17); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 18 and 17; partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 113.8 ps flat (run 18), 186.8 ps (run 17); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 18 and 17; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
 | Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.17% at 265.6 mW for all levels (run 17), 1.19% (run 16) | partition runs 12 and 13 sign-off; top runs 17 (5fb7b25) and 16 (3374fcf) sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 17: 1,897 route violations, 262 DRC markers, 147 LVS shorts and no open net; run 16: 4,511, 526 and 243 | partition runs 12 and 13 sign-off; top runs 17 and 16 sign-off | partition met, top open |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 18: 183 route violations, 38 LVS shorts and no open net (DRC not finished at this commit); run 17: 1,897 route violations, 262 DRC markers, 147 shorts | partition runs 12 and 13 sign-off; top runs 18 and 17 sign-off | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops) | partition run 08, top runs 06 and 15 (e3d716e) | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -85,16 +84,18 @@ cells.
 
 Known weaknesses, beside the misses above:
 
-- The top's ECO route has not converged on any floorplan: run 13's route plateaued
-  near 2,200 violations after 16 iterations (top run record 14), run 16's was
-  stopped at 4,428 after eight, and run 17's at 1,835 after six, 1,537 of them in
-  one 20 x 20 um box under the first west SRAM (top run record 17). Why that box
-  and not its mirror in the east column has been read from the reports' places
-  only (through traffic under the west SRAMs across the north-west partition's pin
-  drops) and not tested.
+- The top's route is not clean on any floorplan. Run 18's ECO route ended its
+  last iteration (`TOP_ECO_ROUTE_ITERATIONS=5`) at 174 violations with every net
+  routed (run 17: 1,835); most of them, and most of the detailed route's 2,674,
+  lie in the ten rows that hold a south copy's 640 INVx8 output inverters, whose
+  M1-to-M7 via stacks form a wall across the band (top run record 18, section 4).
+  A placement that spreads those inverters over 40 rows is on branch
+  `spread-inverters` and has been judged at global route only (run 19).
 - The sequencer's control outputs (``layer_rows`` and the others) cross the die to
-  the south-east partition in one cycle (-245.5 ps in run 17); whether they may
-  take more than one cycle has not been studied.
+  the south-east partition in one cycle, and so do the partitions' drain returns to
+  the merger. A multicycle exception is not available for the controls, since a
+  partition loads ``layer_blocks`` one edge after it registers ``layer_start``, and
+  ``drain_row`` changes with every drain step.
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
