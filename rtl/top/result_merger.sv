@@ -67,7 +67,7 @@ module result_merger (
   // The entry at the write pointer loads the partitions' sums in every cycle
   // and is kept once a return moves the pointer on. Its enable then depends
   // only on local registers and not on drain_sum_valid, which comes from the
-  // far partitions.
+  // return stage halfway to the partitions.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
       if ((write_pointer == 3'(i)) && !full) begin

@@ -272,6 +272,23 @@ module yellowfin_gemv (
 
   logic [3:0]   drain_sum_valid;
   logic [255:0] drain_sum;
+  logic [3:0]   return_valid;
+  logic [255:0] return_sum;
+
+  // Return stage, placed between the partitions' drain pins and the merger,
+  // since the south-east partition's pins are too far from the merger for
+  // one cycle. All four returns of a step pass it at the same edge.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      return_valid <= 4'd0;
+    end else begin
+      return_valid <= drain_sum_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    return_sum <= drain_sum;
+  end
 
   result_merger u_merger (
     .clk             (core_clk),
@@ -279,13 +296,96 @@ module yellowfin_gemv (
     .step_issue      (step_issue),
     .step_last       (step_last),
     .step_allowed    (step_allowed),
-    .drain_sum_valid (drain_sum_valid),
-    .drain_sum       (drain_sum),
+    .drain_sum_valid (return_valid),
+    .drain_sum       (return_sum),
     .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result_last     (result_last),
     .result_data     (result_data),
     .layer_returned  (layer_returned)
+  );
+
+  // ==========================================================================
+  // Partition control stage, one copy beside each partition
+  // ==========================================================================
+
+  // The controls reach the far partitions in two cycles, through a copy of
+  // this stage placed beside each one. Every signal of a copy passes it at
+  // the same edge, because a partition loads its block count from
+  // layer_blocks one edge after it registers layer_start.
+  logic [3:0] partition_layer_start;
+  logic [8:0] partition_layer_rows [4];
+  logic [7:0] partition_layer_blocks [4];
+  logic [3:0] partition_layer_bits;
+  logic [3:0] partition_drain_valid;
+  logic [8:0] partition_drain_row [4];
+
+  partition_control_stage u_control0 (
+    .clk                    (core_clk),
+    .reset_n                (core_reset_n),
+    .layer_start            (layer_start),
+    .layer_rows             (layer_rows),
+    .layer_blocks           (layer_blocks),
+    .layer_bits             (layer_bits),
+    .drain_valid            (drain_valid),
+    .drain_row              (drain_row),
+    .partition_layer_start  (partition_layer_start[0]),
+    .partition_layer_rows   (partition_layer_rows[0]),
+    .partition_layer_blocks (partition_layer_blocks[0]),
+    .partition_layer_bits   (partition_layer_bits[0]),
+    .partition_drain_valid  (partition_drain_valid[0]),
+    .partition_drain_row    (partition_drain_row[0])
+  );
+
+  partition_control_stage u_control1 (
+    .clk                    (core_clk),
+    .reset_n                (core_reset_n),
+    .layer_start            (layer_start),
+    .layer_rows             (layer_rows),
+    .layer_blocks           (layer_blocks),
+    .layer_bits             (layer_bits),
+    .drain_valid            (drain_valid),
+    .drain_row              (drain_row),
+    .partition_layer_start  (partition_layer_start[1]),
+    .partition_layer_rows   (partition_layer_rows[1]),
+    .partition_layer_blocks (partition_layer_blocks[1]),
+    .partition_layer_bits   (partition_layer_bits[1]),
+    .partition_drain_valid  (partition_drain_valid[1]),
+    .partition_drain_row    (partition_drain_row[1])
+  );
+
+  partition_control_stage u_control2 (
+    .clk                    (core_clk),
+    .reset_n                (core_reset_n),
+    .layer_start            (layer_start),
+    .layer_rows             (layer_rows),
+    .layer_blocks           (layer_blocks),
+    .layer_bits             (layer_bits),
+    .drain_valid            (drain_valid),
+    .drain_row              (drain_row),
+    .partition_layer_start  (partition_layer_start[2]),
+    .partition_layer_rows   (partition_layer_rows[2]),
+    .partition_layer_blocks (partition_layer_blocks[2]),
+    .partition_layer_bits   (partition_layer_bits[2]),
+    .partition_drain_valid  (partition_drain_valid[2]),
+    .partition_drain_row    (partition_drain_row[2])
+  );
+
+  partition_control_stage u_control3 (
+    .clk                    (core_clk),
+    .reset_n                (core_reset_n),
+    .layer_start            (layer_start),
+    .layer_rows             (layer_rows),
+    .layer_blocks           (layer_blocks),
+    .layer_bits             (layer_bits),
+    .drain_valid            (drain_valid),
+    .drain_row              (drain_row),
+    .partition_layer_start  (partition_layer_start[3]),
+    .partition_layer_rows   (partition_layer_rows[3]),
+    .partition_layer_blocks (partition_layer_blocks[3]),
+    .partition_layer_bits   (partition_layer_bits[3]),
+    .partition_drain_valid  (partition_drain_valid[3]),
+    .partition_drain_row    (partition_drain_row[3])
   );
 
   // ==========================================================================
@@ -303,13 +403,13 @@ module yellowfin_gemv (
     .block_valid     (block_valid[0]),
     .block_ready     (block_ready[0]),
     .block_data      (partition_block[0]),
-    .layer_start     (layer_start),
-    .layer_rows      (layer_rows),
-    .layer_blocks    (layer_blocks),
-    .layer_bits      (layer_bits),
+    .layer_start     (partition_layer_start[0]),
+    .layer_rows      (partition_layer_rows[0]),
+    .layer_blocks    (partition_layer_blocks[0]),
+    .layer_bits      (partition_layer_bits[0]),
     .layer_done      (layer_done[0]),
-    .drain_valid     (drain_valid),
-    .drain_row       (drain_row),
+    .drain_valid     (partition_drain_valid[0]),
+    .drain_row       (partition_drain_row[0]),
     .drain_sum_valid (drain_sum_valid[0]),
     .drain_sum       (drain_sum[64*0 +: 64]),
     .scan_enable     (scan_enable),
@@ -326,13 +426,13 @@ module yellowfin_gemv (
     .block_valid     (block_valid[1]),
     .block_ready     (block_ready[1]),
     .block_data      (partition_block[1]),
-    .layer_start     (layer_start),
-    .layer_rows      (layer_rows),
-    .layer_blocks    (layer_blocks),
-    .layer_bits      (layer_bits),
+    .layer_start     (partition_layer_start[1]),
+    .layer_rows      (partition_layer_rows[1]),
+    .layer_blocks    (partition_layer_blocks[1]),
+    .layer_bits      (partition_layer_bits[1]),
     .layer_done      (layer_done[1]),
-    .drain_valid     (drain_valid),
-    .drain_row       (drain_row),
+    .drain_valid     (partition_drain_valid[1]),
+    .drain_row       (partition_drain_row[1]),
     .drain_sum_valid (drain_sum_valid[1]),
     .drain_sum       (drain_sum[64*1 +: 64]),
     .scan_enable     (scan_enable),
@@ -349,13 +449,13 @@ module yellowfin_gemv (
     .block_valid     (block_valid[2]),
     .block_ready     (block_ready[2]),
     .block_data      (partition_block[2]),
-    .layer_start     (layer_start),
-    .layer_rows      (layer_rows),
-    .layer_blocks    (layer_blocks),
-    .layer_bits      (layer_bits),
+    .layer_start     (partition_layer_start[2]),
+    .layer_rows      (partition_layer_rows[2]),
+    .layer_blocks    (partition_layer_blocks[2]),
+    .layer_bits      (partition_layer_bits[2]),
     .layer_done      (layer_done[2]),
-    .drain_valid     (drain_valid),
-    .drain_row       (drain_row),
+    .drain_valid     (partition_drain_valid[2]),
+    .drain_row       (partition_drain_row[2]),
     .drain_sum_valid (drain_sum_valid[2]),
     .drain_sum       (drain_sum[64*2 +: 64]),
     .scan_enable     (scan_enable),
@@ -372,13 +472,13 @@ module yellowfin_gemv (
     .block_valid     (block_valid[3]),
     .block_ready     (block_ready[3]),
     .block_data      (partition_block[3]),
-    .layer_start     (layer_start),
-    .layer_rows      (layer_rows),
-    .layer_blocks    (layer_blocks),
-    .layer_bits      (layer_bits),
+    .layer_start     (partition_layer_start[3]),
+    .layer_rows      (partition_layer_rows[3]),
+    .layer_blocks    (partition_layer_blocks[3]),
+    .layer_bits      (partition_layer_bits[3]),
     .layer_done      (layer_done[3]),
-    .drain_valid     (drain_valid),
-    .drain_row       (drain_row),
+    .drain_valid     (partition_drain_valid[3]),
+    .drain_row       (partition_drain_row[3]),
     .drain_sum_valid (drain_sum_valid[3]),
     .drain_sum       (drain_sum[64*3 +: 64]),
     .scan_enable     (scan_enable),
