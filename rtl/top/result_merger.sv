@@ -18,32 +18,36 @@ module result_merger (
   output logic         layer_returned
 );
 
-  localparam int DEPTH = 6;
+  // Eight entries keep the drain at one step per cycle, since a step is
+  // counted for seven cycles from its issue to the output register.
+  localparam int DEPTH         = 8;
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   // ==========================================================================
   // Steps in flight
   // ==========================================================================
 
-  logic [2:0] in_flight;
-  logic       last_pending;
-  logic       returned;
-  logic       returned_last;
-  logic [2:0] stored;
-  logic [3:0] committed;
+  logic [COUNT_WIDTH-1:0] in_flight;
+  logic                   last_pending;
+  logic                   returned;
+  logic                   returned_last;
+  logic [COUNT_WIDTH-1:0] stored;
+  logic [COUNT_WIDTH:0]   committed;
 
   // A return with nothing in flight can only be a partition that is still
   // leaving its retimed reset, so it is ignored.
-  assign returned      = (&drain_sum_valid) && (in_flight != 3'd0);
-  assign returned_last = last_pending && (in_flight == 3'd1);
+  assign returned      = (&drain_sum_valid) && (in_flight != '0);
+  assign returned_last = last_pending && (in_flight == COUNT_WIDTH'(1));
   assign committed     = {1'b0, stored} + {1'b0, in_flight};
-  assign step_allowed  = !last_pending && (committed < 4'(DEPTH));
+  assign step_allowed  = !last_pending && (committed < (COUNT_WIDTH + 1)'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      in_flight    <= 3'd0;
+      in_flight    <= '0;
       last_pending <= 1'b0;
     end else begin
-      in_flight <= in_flight + {2'd0, step_issue} - {2'd0, returned};
+      in_flight <= in_flight + COUNT_WIDTH'(step_issue) - COUNT_WIDTH'(returned);
       if (step_issue && step_last) begin
         last_pending <= 1'b1;
       end else if (returned && returned_last) begin
@@ -56,13 +60,13 @@ module result_merger (
   // Result FIFO
   // ==========================================================================
 
-  logic [256:0] entries [0:DEPTH-1];
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
-  logic         full;
-  logic         output_load;
+  logic [256:0]             entries [0:DEPTH-1];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic                     full;
+  logic                     output_load;
 
-  assign full = (stored == 3'(DEPTH));
+  assign full = (stored == COUNT_WIDTH'(DEPTH));
 
   // The entry at the write pointer loads the partitions' sums in every cycle
   // and is kept once a return moves the pointer on. Its enable then depends
@@ -70,7 +74,7 @@ module result_merger (
   // return stage halfway to the partitions.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if ((write_pointer == 3'(i)) && !full) begin
+      if ((write_pointer == POINTER_WIDTH'(i)) && !full) begin
         entries[i] <= {returned_last, drain_sum};
       end
     end
@@ -78,17 +82,17 @@ module result_merger (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
-      stored        <= 3'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
     end else begin
       if (returned) begin
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (output_load) begin
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      stored <= stored + {2'd0, returned} - {2'd0, output_load};
+      stored <= stored + COUNT_WIDTH'(returned) - COUNT_WIDTH'(output_load);
     end
   end
 
@@ -99,7 +103,7 @@ module result_merger (
   logic output_valid;
   logic output_last;
 
-  assign output_load = (stored != 3'd0) && (!output_valid || result_ready);
+  assign output_load = (stored != '0) && (!output_valid || result_ready);
 
   always_ff @(posedge clk) begin
     if (output_load) begin
