@@ -222,6 +222,35 @@ ps in LVT, which leaves at least a third of the stage for wire delay, the
 buffers that the 90 ps slew limit adds, and local skew. The tree is therefore
 split into stages of at most 8 XOR2 levels, and needs no SLVT cells.
 
+4.4 Band and partitions
+-----------------------
+
+The sequencer's controls to the partitions and the partitions' drain returns
+cross most of the die. The south-east partition's drain pins lie about 440 um
+from the merger at the band's west end. In the sign-off of top run 17, with
+one cycle for each group, the setup slack was -302.7 ps on the return and
+-245.5 ps on the controls. Each group therefore passes one more register at
+the top, as listed below, and every signal of a group passes it at the same
+edge.
+
+=======  =============================================  ===================================
+Group    Signals                                        Register at the top
+=======  =============================================  ===================================
+Control  ``layer_start``, ``layer_rows``,               One copy for each partition, placed
+         ``layer_blocks``, ``layer_bits``,              beside it
+         ``drain_valid``, ``drain_row``
+Return   ``drain_sum_valid``, ``drain_sum``             One stage between the partitions'
+                                                        pins and the merger
+=======  =============================================  ===================================
+
+A multicycle exception could not replace the control register, because a
+partition loads its block count from ``layer_blocks`` one edge after it
+registers ``layer_start``, and ``drain_row`` changes with every drain step. The
+drain round trip, from a step allowed by the merger to its beat in the output
+register, is 7 cycles, and the result FIFO holds 8 beats, so that the drain
+issues one step per cycle (Yellowfin-GEMV top level datasheet, section 7). The
+weight and block paths of section 4.1 pass neither register.
+
 5. Throughput
 =============
 

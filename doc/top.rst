@@ -27,24 +27,30 @@ partitions, which register them on entry.
 
 The top holds the units listed below, one module each in ``rtl/top``.
 
-======================  =================  ==============================================
-Unit                    Module             Function
-======================  =================  ==============================================
-Ingress                 ingress_unit       Port, holding register, configuration and
-                                           framing checks, ready
-Crossing FIFO           crossing_fifo      8 words of 257 bits, Gray pointers, clear
-                                           handshake, head register on the core side
-Rotation                rotation_unit      Sign generator, flip, 64-point transform,
-                                           rounding and saturation
-Activation buffer       activation_buffer  Five ``fakeram_256x128``, macro input
-                                           registers, read data register
-Sequencer               layer_sequencer    Layer state, vector load, partition control,
-                                           drain steps, ``status_busy``
-Broadcast               block_broadcast    Block read-ahead, broadcast registers,
-                                           hand-off flags
-Merger                  result_merger      Drain credits, result FIFO of 6 beats,
-                                           output register
-======================  =================  ==============================================
+======================  =======================  ==============================================
+Unit                    Module                   Function
+======================  =======================  ==============================================
+Ingress                 ingress_unit             Port, holding register, configuration and
+                                                 framing checks, ready
+Crossing FIFO           crossing_fifo            8 words of 257 bits, Gray pointers, clear
+                                                 handshake, head register on the core side
+Rotation                rotation_unit            Sign generator, flip, 64-point transform,
+                                                 rounding and saturation
+Activation buffer       activation_buffer        Five ``fakeram_256x128``, macro input
+                                                 registers, read data register
+Sequencer               layer_sequencer          Layer state, vector load, partition control,
+                                                 drain steps, ``status_busy``
+Control stage           partition_control_stage  The sequencer's ``layer_`` and ``drain_``
+                                                 outputs registered again, one copy for each
+                                                 partition
+Broadcast               block_broadcast          Block read-ahead, broadcast registers,
+                                                 hand-off flags
+Merger                  result_merger            Drain credits, result FIFO of 8 beats,
+                                                 output register
+======================  =======================  ==============================================
+
+The return stage, which registers the partitions' ``drain_sum_valid`` and
+``drain_sum`` on their way to the merger, is part of ``yellowfin_gemv`` itself.
 
 Two-stage synchronizers (``signal_synchronizer``) carry the Gray pointers, the clear
 request and acknowledge, the core reset and the dropped-beat flag between the
@@ -192,10 +198,15 @@ loaded at T + 1 and block k + 2 is in the read data register at T + 3, so the to
 offers a new block at most every 3 cycles.
 
 Every signal to a partition leaves a register: ``block_valid``, ``block_data``,
-the ``layer_`` signals, the ``drain_`` signals and the retimed reset.
+the ``layer_`` signals, the ``drain_`` signals and the retimed reset. The
+``layer_`` and ``drain_`` signals leave the partition's copy of the control
+stage (section 6.2).
 
 6. Sequencer
 ============
+
+6.1 States
+----------
 
 The sequencer has four states, which are described in the following table.
 
@@ -217,35 +228,91 @@ down on a dropped vector and on each transferred beat with ``result_last``. It i
 high while the count is not zero, because one layer may still be returning results
 while the next one loads.
 
+6.2 Control stage
+-----------------
+
+The sequencer's outputs to the partitions cross the band and, for the south row,
+the north row as well, which one cycle cannot carry. Each partition therefore
+takes them through its own copy of ``partition_control_stage`` (``u_control0``
+to ``u_control3``), which is placed beside the partition and registers the
+signals listed below once more.
+
+==================  ====  =====  =============================================
+Register            Bits  Reset  Source in the sequencer
+==================  ====  =====  =============================================
+``layer_start``     1     0      Pulse at the edge that ends the vector load
+``layer_rows``      9     none   Loaded with ``layer_start``
+``layer_blocks``    8     none   Loaded with ``layer_start``
+``layer_bits``      1     none   Loaded with ``layer_start``
+``drain_valid``     1     0      One pulse for each drain step
+``drain_row``       9     none   Loaded with each drain step
+==================  ====  =====  =============================================
+
+Every signal of a copy passes it at the same edge. No signal of the group may
+lag the others, because the partition registers ``layer_blocks`` in every cycle
+and loads its block count from that register one edge after it registers
+``layer_start``, and because ``drain_row`` changes with every drain step. The
+four copies have the same inputs, so each carries a ``keep`` attribute, as the
+broadcast copies do, to stop synthesis from merging them into one.
+
+A partition therefore starts one cycle after the broadcast unit, which takes the
+sequencer's ``layer_start`` directly. The layer's first block is in the broadcast
+registers three cycles after the partition's start register loads. The done
+handshake needs no change, because a partition's ``layer_done`` counts only after
+it has been seen low, however late the start reaches the partition.
+
 7. Drain and result FIFO
 ========================
 
 Drain steps are issued while the result FIFO has room for every step in flight.
 The merger counts the steps issued but not yet returned, and allows a step while
-the stored beats plus the steps in flight are fewer than the FIFO depth of 6. A
-return carries the 256 bits of the four partitions (partition p at
-``[64p +: 64]``). The FIFO entry at the write pointer loads them in every cycle
-while the FIFO is not full, and a return moves the pointer on, so the entry's
-enable comes from the merger's own registers and not from ``drain_sum_valid``,
-which arrives from the far partitions. The oldest entry moves to the output
-register, which drives ``result_valid``, ``result_last`` and ``result_data``.
+the stored beats plus the steps in flight are fewer than the FIFO depth of 8.
+The partitions' ``drain_sum_valid`` and ``drain_sum`` reach the merger through the
+return stage, a register placed between the partitions' pins and the merger,
+because the south-east partition's pins are about 440 um from the merger. The
+stage's four valid bits are reset and its 256 data bits are not. A return carries
+the 256 bits of the four partitions (partition p at ``[64p +: 64]``). The FIFO
+entry at the write pointer loads them in every cycle while the FIFO is not full,
+and a return moves the pointer on, so the entry's enable comes from the merger's
+own registers and not from the returned ``drain_sum_valid``. The oldest entry
+moves to the output register, which drives ``result_valid``, ``result_last`` and
+``result_data``.
 
-The depth follows from the drain loop. A step allowed in cycle t is counted from
-cycle t + 1, in which it drives ``drain_valid``. The partition returns it in cycle
-t + 1 + L, where L is the partition's drain latency of 3. The return is stored at
-the end of that cycle, and with the result port ready the beat moves to the output
-register at the end of the next one, so each step is counted for L + 2 = 5 cycles.
-At one step per cycle 5 steps are therefore counted in every cycle, and a depth
-of 6 is the smallest that still allows the next step. With 5 entries the drain
-would issue 5 steps in every 6 cycles. A stalled result port stops the steps once
-6 beats are stored or in flight, and no result is lost.
+The depth follows from the drain loop, whose cycles are listed in the following
+table for a step that the merger allows in cycle t. L is the partition's drain
+latency of 3 cycles.
+
+=========  ==================================================  ==============
+Cycle      Step or result                                      Held in
+=========  ==================================================  ==============
+t + 1      ``drain_valid`` and ``drain_row``                   Sequencer
+t + 2      The same at the partition's pins                    Control stage
+t + 2 + L  ``drain_sum_valid`` and ``drain_sum``               Partition
+t + 3 + L  The return at the merger, written into the FIFO at  Return stage
+           the end of the cycle
+t + 4 + L  The stored beat, moved to the output register at    FIFO entry
+           the end of the cycle when the result port is ready
+=========  ==================================================  ==============
+
+Each step is therefore counted for L + 4 = 7 cycles, from t + 1 to t + 7. At one
+step per cycle 7 steps are counted in every cycle, and a depth of 8 is the
+smallest that still allows the next step. With the former 6 entries the drain
+would issue 6 steps in every 8 cycles. A stalled result port stops the steps once
+8 beats are stored or in flight, and no result is lost.
+
+Neither stage has an enable, so every step reaches all four partitions at one edge
+and the four returns of a step reach the merger together, exactly once. The
+stages lengthen the loop but do not change what the merger counts, and a return
+always finds a free entry, because the stored beats plus the steps in flight
+never exceed the depth.
 
 The layer's last step sets a flag, and the return that empties the count of steps
 in flight while the flag is set is marked as the last beat. No step of the next
 layer is issued until that return has been written.
 
-A return with no step in flight is ignored. It can only come from a partition in
-the edges by which its reset lags the top's, while the merger is in reset.
+A return with no step in flight is ignored. The returns of steps issued before a
+core reset arrive while the return stage and the merger are held in reset, and
+are dropped there.
 
 8. Resets
 =========
@@ -271,6 +338,12 @@ partitions      That of the core         Retiming, six hold,   Each partition, s
                 domain                   two at the top, one
                                          in the partition
 ==============  =======================  ====================  ===================================
+
+The valid bits of the control and return stages (``layer_start``,
+``drain_valid`` and the returned ``drain_sum_valid``) take the core domain's held
+reset, as their sources do, and the registers beside them are not reset. From
+the first edge at which the top is in reset the partitions therefore see no
+start or drain step, as before, three edges before they enter reset themselves.
 
 Because the ingress synchronizer's input includes the core domain's held reset, a
 core reset of any length resets both domains and the ingress domain is released

@@ -294,7 +294,7 @@ Mutant                                      Why no port shows it
                                             partition enters reset, and it reads a layer's
                                             first block only after the ``layer_start``
                                             that also starts the partition, so that block
-                                            is offered four cycles after the partition's
+                                            is offered three cycles after the partition's
                                             start. The start sets the flag in both designs.
 103: ``~leftover_held`` stuck at 0 in       At 2 bits the term marks the input register's
 ``consume`` (partition 1)                   beat as used up by a step that takes its lower

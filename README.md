@@ -46,7 +46,11 @@ edge reaching the FIFO pointer, and a short core reset losing weight beats); see
 `doc/design_review.rst`. It changed again at e3d716e, for the top's route: the
 broadcast register has one copy for each partition, each on its own clock gate, in
 place of one for each column, whose bits turned sideways over the mirrored north
-row's pins (top run records 14 and 15); the outline did not change. With the review's changes the partition's outline at 48% utilization
+row's pins (top run records 14 and 15); the outline did not change. It changed
+again at 21585e9 and c689214, for the setup misses of top run 17 on the
+partitions' drain returns and on the sequencer's controls to the partitions:
+each group passes one more register at the top, and the result FIFO holds 8
+beats, so that the drain still issues one step per cycle. With the review's changes the partition's outline at 48% utilization
 grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 394.092 x 246.240 um to 399.222 x 249.480 um (99,598 um2, 1.600:1; top run 06). The
 taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
@@ -92,9 +96,11 @@ Known weaknesses, beside the misses above:
   and not its mirror in the east column has been read from the reports' places
   only (through traffic under the west SRAMs across the north-west partition's pin
   drops) and not tested.
-- The sequencer's control outputs (``layer_rows`` and the others) cross the die to
-  the south-east partition in one cycle (-245.5 ps in run 17); whether they may
-  take more than one cycle has not been studied.
+- The sequencer's control outputs (``layer_rows`` and the others) and the
+  partitions' drain returns, which missed setup in run 17 (-245.5 ps and
+  -302.7 ps), each pass one more register at the top since 21585e9. No layout
+  has been run with these registers, so their slack and the placement of each
+  control copy beside its partition are not yet known.
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
