@@ -202,6 +202,7 @@ module yellowfin_gemv_tb;
   bit           ingress_hold      = 1'b0;
   bit           weight_hold       = 1'b0;
   bit           result_hold       = 1'b0;
+  int           result_passes     = 0;
 
   // Ingress beats to send, with their kind and the layer they complete
   localparam int BEAT_DATA     = 0;
@@ -842,6 +843,9 @@ module yellowfin_gemv_tb;
 
       if (result_valid && result_ready) begin
         last_progress = core_cycle;
+        if (result_passes > 0) begin
+          result_passes--;
+        end
         if (core_cycle + 1 <= core_old_until) begin
           old_results++;
         end
@@ -891,7 +895,10 @@ module yellowfin_gemv_tb;
       end
     end
 
-    if (result_stall > 0) begin
+    // A pass lets one beat through a held port.
+    if (result_passes > 0) begin
+      result_ready <= 1'b1;
+    end else if (result_stall > 0) begin
       result_ready <= !result_hold && !result_random.chance(result_stall);
     end else begin
       result_ready <= !result_hold;
@@ -1460,6 +1467,47 @@ module yellowfin_gemv_tb;
       end
     join_none
     wait_done();
+
+    stepped_result_stalls();
+  endtask
+
+  // Each stall outlasts the drain loop, so the result FIFO fills, and ends
+  // after exactly one beat, so the next fill finds the write pointer one entry
+  // on. An entry that loads while the FIFO is full then overwrites its oldest
+  // beat, which the result check sees.
+  task automatic stepped_result_stalls();
+    localparam int STALLS = 24;
+    localparam int DEPTH  = 8;
+    gemv_layer        layer;
+    logic [DEPTH-1:0] phases = '0;
+    int               filled = 0;
+
+    layer = random_layer(4096, 64, 3);
+    result_hold = 1'b1;
+    send_layer(layer);
+    while (!(result_valid === 1'b1 && result_queue.size() != 0 && result_queue[0] == layer)) begin
+      @(negedge core_clk);
+    end
+
+    for (int i = 0; i < STALLS; i++) begin
+      // phases that fill the FIFO
+      if (layer.local_rows() - result_row > DEPTH + 1) begin
+        phases[beats_checked % DEPTH] = 1'b1;
+        filled++;
+      end
+      wait_core_cycles(24 + stimulus.below(24));
+      result_passes = 1;
+      while (result_passes != 0) begin
+        @(negedge core_clk);
+      end
+    end
+    result_hold = 1'b0;
+    wait_done();
+
+    $display("stalls: %0d result stalls filled the FIFO, phases reached %b", filled, phases);
+    if (phases != '1) begin
+      fail($sformatf("stepped result stalls reached phases %b only", phases));
+    end
   endtask
 
   task automatic test_errors();
@@ -1578,6 +1626,7 @@ module yellowfin_gemv_tb;
     ingress_hold   = 1'b0;
     weight_hold    = 1'b0;
     result_hold    = 1'b0;
+    result_passes  = 0;
     busy_checks    = 1'b1;
     word_pauses    = 1'b0;
     stimulus       = new(32'(seed));
