@@ -219,6 +219,13 @@ Test                       Stimulus and check                                 De
 ``stalls +seed=1``         Eight random layers with independent stalls on     Back-to-back layers,
                            the four weight ports, ingress gaps, result        forwarding
                            backpressure and one 400-cycle result stall.
+                           Then a 4,096 x 64 layer whose result port is
+                           held 24 times for 24 to 47 cycles, each time
+                           released for exactly one beat. Each hold fills
+                           the result FIFO with its write pointer one entry
+                           further on, so every entry is the oldest one of
+                           a full FIFO three times. The test fails if a
+                           pointer position is missed.
 ``errors``                 Ten bad configurations (M or K zero, not a         (none)
                            multiple, too large, b of 1 or 4, reserved bits),
                            a configuration inside a vector, stray activation
@@ -269,6 +276,17 @@ proved three others equivalent. The three survivors are those of section 5. The
 draw of ``--seed 2`` gave 28 of 30 and 16 of 20, and its six survivors have not been
 studied. Gate-level runs were not made on this RTL.
 
+On commit ``1a488a7``, with the control and return stages and the result FIFO of 8
+entries, the twelve runs passed three times, taking 3.0 to 4.1 s of simulation each time,
+with ``weights_per_cycle`` at 511.97. The default draw of the mutant check caught 30 of
+30 and 19 of 20, and proved three others equivalent. Its only survivor is mutant 104,
+the ``~leftover_held`` term of section 5, and mutants 31 and 109 of that section are not
+in this draw. Its mutant 103, in which one result FIFO entry loads while the FIFO is
+full, is caught by the stepped result stalls of ``stalls``. Copies of the merger in
+which entry 0, 3 or 6 alone ignores ``full`` each fail ``stalls`` and pass every other
+run. Before the stepped stalls all three passed every run, because the one long stall
+fills the FIFO at a single position of the write pointer. The copies are not kept.
+
 The ``status_busy`` checks are off from the ingress reset that drops a vector in
 ``ingress_reset`` until the layer sent again has been returned, so the fall of
 ``status_busy`` that the specification gives for a dropped vector is not checked.
@@ -279,7 +297,8 @@ The ``status_busy`` checks are off from the ingress reset that drops a vector in
 Three mutants survived every run. All three lie in the partition's step sequencer,
 and the mutant check left them undecided because its proof over the whole design
 stops after 20 s. No legal stimulus at the ports can show any of them, for the reasons
-given in the following table. The numbers are those of the check's default draw.
+given in the following table. The numbers are those of the check's default draw on
+commit ``89d5350``.
 
 ==========================================  ==============================================
 Mutant                                      Why no port shows it
