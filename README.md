@@ -44,7 +44,11 @@ edge reaching the FIFO pointer, and a short core reset losing weight beats); see
 `doc/design_review.rst`. It changed again at e3d716e, for the top's route: the
 broadcast register has one copy for each partition, each on its own clock gate, in
 place of one for each column, whose bits turned sideways over the mirrored north
-row's pins (top run records 14 and 15); the outline did not change. With the review's changes the partition's outline at 48% utilization
+row's pins (top run records 14 and 15); the outline did not change. It changed
+again at 21585e9 and c689214, for the setup misses of top run 17 on the
+partitions' drain returns and on the sequencer's controls to the partitions:
+each group passes one more register at the top, and the result FIFO holds 8
+beats, so that the drain still issues one step per cycle. With the review's changes the partition's outline at 48% utilization
 grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 394.092 x 246.240 um to 399.222 x 249.480 um (99,598 um2, 1.600:1; top run 06). The
 taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
@@ -55,8 +59,8 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 
 | Target | Bar | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput (locked goal) | at least 508 weights per cycle | 511.95 | bench `+test=workload`, 4,096 x 4,096 3-bit layer; partition sign-off of run 11 (0a98770) | met |
-| Full rate from M = 32 | 512 S / (S + R) = 510.0 | 510.5 | bench `+test=rate`, same run | met |
+| Throughput (locked goal) | at least 508 weights per cycle | 511.97 with the register stages of 21585e9 (511.95 before) | bench `+test=workload`, 4,096 x 4,096 3-bit layer, `signoff run --only design,bench` at fc2cbaf; top run 18 sign-off at 056dd09 (511.95) | met |
+| Full rate from M = 32 | 512 S / (S + R) = 510.0 | 511.00 with the register stages (510.50 before) | bench `+test=rate`, same runs | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
@@ -91,11 +95,15 @@ Known weaknesses, beside the misses above:
   M1-to-M7 via stacks form a wall across the band (top run record 18, section 4).
   A placement that spreads those inverters over 40 rows is on branch
   `spread-inverters` and has been judged at global route only (run 19).
-- The sequencer's control outputs (``layer_rows`` and the others) cross the die to
-  the south-east partition in one cycle, and so do the partitions' drain returns to
-  the merger. A multicycle exception is not available for the controls, since a
-  partition loads ``layer_blocks`` one edge after it registers ``layer_start``, and
-  ``drain_row`` changes with every drain step.
+- The sequencer's control outputs (``layer_rows`` and the others) and the
+  partitions' drain returns crossed the die in one cycle and missed setup in top
+  run 18 (-234.1 ps, the worst path) and run 17 (-302.7 ps). A multicycle
+  exception is not available for the controls, since a partition loads
+  ``layer_blocks`` one edge after it registers ``layer_start``, and ``drain_row``
+  changes with every drain step. Each group passes one more register at the top
+  since 21585e9, and the result FIFO holds 8 beats (c689214). No layout has been
+  run with these registers, so their slack and the placement of each control copy
+  beside its partition are not yet known; top run 18 predates them.
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
