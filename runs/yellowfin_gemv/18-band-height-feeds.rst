@@ -211,12 +211,15 @@ Sign-off, top                              Run 17          Run 18
 Setup, func, SS                            -302.7 ps       -234.1 ps
 Failing endpoints, TNS                     1,059, -60.6 ns 850, -55.5 ns
 Output setup, func, SS                     -212.2 ps       -137.4 ps
-Hold, worst of modes and corners           +1.4 ps         passes
+Hold, worst of modes and corners           +1.4 ps         +2.7 ps
 Data slew pins over 90 ps at SS            3,234           3,315
 Worst data slew at SS                      558.2 ps        603.8 ps
 Clock slew at TT                           129.3 ps        228.3 ps
 Route violations listed                    1,897           183
 LVS shorts (open nets)                     147 (0)         38 (0)
+DRC markers (sampled windows)              262             22
+Static IR drop, VDD                        1.17%           1.47%
+Power, all levels                          265.6 mW        265.0 mW
 =========================================  ==============  ==============
 
 The worst setup path now runs from the sequencer's ``layer_rows[5]`` to the
@@ -227,9 +230,16 @@ route's extraction before its own route moved them. The clock slew comes from
 13 pins on gated copy clocks among the remaining violations. Every route
 violation and short that the reports name lies in the band.
 
-The DRC group had not finished when this record was written; its result is
-added when it ends. The ``record`` group will fail on the figures of
-``runs/signoff.csv``, which hold run 17's until this run's are written in.
+The sign-off ended SIGNOFF FAIL with 24 groups passed, as in run 17. The DRC
+group lists 22 markers (M4.S.2 10, M5.S.2 6, V4.S.1-2-3 3, M4.S.1 2 and
+V6.S.1-2-3 1), all in the band's inverter rows (y 158.9 to 161.4 um); its deck
+ran on 247 of the die's 1,232 windows, which the command draws, so the count is
+a sample, as in earlier runs. Static IR drop is 1.47% on VDD (run 17: 1.17%,
+with the bump array then from x 20.751 um), and power 265.0 mW for all levels.
+Hold reads +2.7 ps at its worst. ``record`` failed only on the figures that
+differ from run 17's in ``runs/signoff.csv`` (core and die area, setup slack);
+the file now holds this run's figures, and the group, which cannot run alone,
+has not been run against it.
 
 8. Not done, and next
 =====================

@@ -28,7 +28,7 @@ block-data wire runs. The ECO's route ended after its last iteration
 1,835), most of them in the rows of the south copies' output inverters (top run
 record 18). The sign-off reads setup -234.1 ps (the sequencer's `layer_rows` to the
 south-east partition), output setup -137.4 ps, 3,315 data pins over the slew limit,
-183 route violations, 38 shorts and a clock slew of 228.3 ps at TT on gated copy
+183 route violations, 22 DRC markers, 38 shorts and a clock slew of 228.3 ps at TT on gated copy
 clocks; hold passes. Flat, insertion is 620.0 ps and skew 113.8 ps (run 17: 670.3 and
 186.8 ps). Every miss is in `signoff/pending`, and `make signoff`
 has not been run as one command from a clean checkout: at the flow's present run
@@ -75,8 +75,8 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.17% at 265.6 mW for all levels (run 17), 1.19% (run 16) | partition runs 12 and 13 sign-off; top runs 17 (5fb7b25) and 16 (3374fcf) sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 18: 183 route violations, 38 LVS shorts and no open net (DRC not finished at this commit); run 17: 1,897 route violations, 262 DRC markers, 147 shorts | partition runs 12 and 13 sign-off; top runs 18 and 17 sign-off | partition met, top open |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.47% at 265.0 mW for all levels (run 18), 1.17% (run 17) | partition runs 12 and 13 sign-off; top runs 18 (056dd09) and 17 (5fb7b25) sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 18: 183 route violations, 22 DRC markers (on the deck's sampled windows), 38 LVS shorts and no open net; run 17: 1,897, 262 and 147 | partition runs 12 and 13 sign-off; top runs 18 and 17 sign-off | partition met, top open |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops) | partition run 08, top runs 06 and 15 (e3d716e) | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
