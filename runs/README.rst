@@ -107,5 +107,6 @@ yellowfin_gemv/18 detailed route (h)        c32080d  detail route  -109.8    -- 
 yellowfin_gemv/18 ECO repair (h)            c32080d  ECO           -54.0     --         +1.0     --        --     117,589 um2 die
 yellowfin_gemv/18-band-height-feeds (h)     056dd09  sign-off      -234.1    -55,540    +2.7     --        183    117,589 um2 die
 yellowfin_gemv/19 spread inverters (i)      (none)   global route  -125.4    -20,685    -33.2    0         --     117,589 um2 die
+yellowfin_gemv/19 detailed route (i)        (none)   detail route  --        --         --       --        3,464  117,589 um2 die
 yellowfin_gemv/20 feed drop buffers (i)     ed1d38a  global route  -100.3    -18,496    -44.3    0         --     117,589 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

@@ -118,7 +118,8 @@ that every horizontal wire of the band must cross. Run 17's violations lay in
 the same rows (y 157 to 165 um in its sign-off list), and its west box was
 where the band's through traffic met that wall. The taller band spread the
 traffic but not the wall, and the east half, where the strip is now busier,
-took the violations.
+took the violations. Run 19 tested this reading and did not bear it out
+(section 8).
 
 The feeds now drop straight down. In the route's extraction
 (``routed.slow.spef``) the south-west feed is 9.6 fF (run 17: 47.4 fF) and the
@@ -162,7 +163,7 @@ The restart's route left, after each iteration::
 
 with every net routed, and stopped after its last iteration with its database
 kept (``eco_route_violations.odb``), as it is meant to. Of the 174, 157 lie in
-the band, most of them in the same inverter rows (x 290 to 340 um and 110 to
+the band, most of them in the same strip (x 290 to 340 um and 110 to
 160 um, y 150 to 170 um). Run 17's ECO route had stopped at 1,835.
 
 The final stage, the views and the GDS took that database (``make top-views
@@ -232,7 +233,7 @@ violation and short that the reports name lies in the band.
 
 The sign-off ended SIGNOFF FAIL with 24 groups passed, as in run 17. The DRC
 group lists 22 markers (M4.S.2 10, M5.S.2 6, V4.S.1-2-3 3, M4.S.1 2 and
-V6.S.1-2-3 1), all in the band's inverter rows (y 158.9 to 161.4 um); its deck
+V6.S.1-2-3 1), all in the same strip of the band (y 158.9 to 161.4 um); its deck
 ran on 247 of the die's 1,232 windows, which the command draws, so the count is
 a sample, as in earlier runs. Static IR drop is 1.47% on VDD (run 17: 1.17%,
 with the bump array then from x 20.751 um), and power 265.0 mW for all levels.
@@ -246,12 +247,20 @@ has not been run against it.
 
 * The route is not finished, so none of the top's figures above is a sign-off
   figure. The ECO restart stopped by design after six iterations.
-* The inverter wall of section 4 is a reading of the report's places and the
-  placement, tested by run 19 (branch ``spread-inverters``, patch
-  ``19-spread-inverters.patch``): the same flow from run 18's synthesis with
-  each south copy's inverters over 40 rows. Its global route matched run 18's
-  (no overflow, setup -125.4 ps, hold -33.2 ps); its detailed route ran beside
-  this sign-off and is reported when it ends.
+* The inverter wall of section 4 did not hold up. Run 19 (branch
+  ``spread-inverters``, patch ``19-spread-inverters.patch``) ran the same flow
+  from run 18's synthesis with each south copy's inverters over 40 rows. Its
+  global route matched run 18's (no overflow, setup -125.4 ps, hold -33.2 ps),
+  and its detailed route (7 threads, beside this sign-off) left::
+
+      27037 9550 8393 4643 3464
+
+  against run 18's 2,674, again almost all in the band over the north
+  partitions, and again in the strip from y 158 to 161 um (3,320 of 3,464;
+  run 18: 2,526 of 2,674), although only a quarter of the inverters now stand
+  there. Something else in that strip, just above the south copy's flip-flops,
+  draws the violations, and it has not been found. The placement change stays
+  off main.
 * The worst setup paths cross the die in one cycle: the sequencer's controls
   to the south-east partition and the partitions' drain returns to the merger.
   A multicycle exception is not available for the controls, since the

@@ -14,7 +14,7 @@ partial-sum SRAMs.
 ![yellowfin_gemv, unfinished ECO route (top run 17)](runs/yellowfin_gemv/17-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) last passed from a clean clone at fefc626, the commit of top run 17's record (exit 0, about 20 minutes). The partition
+are in, and CI (`make ci`) last passed from a clean clone at f106e92, the merge of the register stages after top run 18 (exit 0, about 21 minutes). The partition
 is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf with the same result, top run record 16). Its clock
@@ -25,8 +25,8 @@ c32080d: the band's logic strip under the SRAMs is 32.4 um high in place of 21.6
 and each south partition's clock feed drops over the north partition where no
 block-data wire runs. The ECO's route ended after its last iteration
 (`TOP_ECO_ROUTE_ITERATIONS=5`) at 174 violations with every net routed (run 17:
-1,835), most of them in the rows of the south copies' output inverters (top run
-record 18). The sign-off reads setup -234.1 ps (the sequencer's `layer_rows` to the
+1,835), most of them in a strip of the band at y 158 to 161 um, whose cause is not
+found (top run record 18). The sign-off reads setup -234.1 ps (the sequencer's `layer_rows` to the
 south-east partition), output setup -137.4 ps, 3,315 data pins over the slew limit,
 183 route violations, 22 DRC markers, 38 shorts and a clock slew of 228.3 ps at TT on gated copy
 clocks; hold passes. Flat, insertion is 620.0 ps and skew 113.8 ps (run 17: 670.3 and
@@ -90,11 +90,11 @@ Known weaknesses, beside the misses above:
 
 - The top's route is not clean on any floorplan. Run 18's ECO route ended its
   last iteration (`TOP_ECO_ROUTE_ITERATIONS=5`) at 174 violations with every net
-  routed (run 17: 1,835); most of them, and most of the detailed route's 2,674,
-  lie in the ten rows that hold a south copy's 640 INVx8 output inverters, whose
-  M1-to-M7 via stacks form a wall across the band (top run record 18, section 4).
-  A placement that spreads those inverters over 40 rows is on branch
-  `spread-inverters` and has been judged at global route only (run 19).
+  routed (run 17: 1,835). Most of them, and most of the detailed route's 2,674, lie
+  in a strip of the band from y 158 to 161 um over the north partitions, just above
+  the south copies' flip-flops. Spreading the south copies' output inverters out of
+  that strip (run 19, not on main) left 3,464 detailed-route violations in the same
+  strip, so its cause has not been found (top run record 18, sections 4 and 8).
 - The sequencer's control outputs (``layer_rows`` and the others) and the
   partitions' drain returns crossed the die in one cycle and missed setup in top
   run 18 (-234.1 ps, the worst path) and run 17 (-302.7 ps). A multicycle
