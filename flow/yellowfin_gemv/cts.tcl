@@ -396,7 +396,13 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 # ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
-repair_design
+# The slew and capacitance repair keeps a margin of 20% below the limits.
+# Repaired to the limits on placement estimates, top run 18 read 1,757 slew
+# violations on the global route's estimate and 3,597 on the detailed
+# route's extraction, which the ECO then had to repair on the extraction and
+# route again; sign-off still found 3,315 pins over, most from 90 to 200 ps
+# against 90 ps.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent

@@ -102,9 +102,9 @@ puts "M6 blockages over the SRAM row: $m6_count"
 # by up to the pin group's width, in the band's lowest rows and in the
 # channel, where the route left most of its violations (top run record 13).
 # Each partition now has its own copy: the north partition's copy takes the
-# lowest ten rows and the south partition's the ten above, and each net runs
-# straight down to its pin. Consecutive bits step through ten rows, which
-# puts flip-flops of one row 1.44 um apart.
+# lowest copy_rows rows and the south partition's the copy_rows above, and
+# each net runs straight down to its pin. Consecutive bits step through
+# copy_rows rows (settings.tcl gives the reason for their number).
 #
 # The kit's scan flip-flop has only an inverted output, so each bit leaves
 # through an inverter. Left to the placer, the inverter of each south copy's
@@ -113,7 +113,7 @@ puts "M6 blockages over the SRAM row: $m6_count"
 # split with one or two buffers more, also in the channel: 3,799 of that
 # run's 5,927 cells in the channel were such inverters and buffers (top run
 # record 15, variant b). The inverter of a south copy is therefore set
-# beside its flip-flop, in the ten rows above the copies, and held there
+# beside its flip-flop, in the copy_rows rows above the copies, and held there
 # through global placement like the flip-flop, so that it drives the wire.
 #
 # That wire crosses the north partition on M7, the only layer over it, but
@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
     }
   }
   # North partitions (odd numbers) take the lowest ten rows
-  set copy_row [expr {$number % 2 == 1 ? $first_row : $first_row + 10 * $row}]
+  set copy_row [expr {$number % 2 == 1 ? $first_row : $first_row + $copy_rows * $row}]
   set copy_registers {}
   set register_pattern [format {^u_broadcast/block%d\\?\[([0-9]+)\\?\]} $number]
   foreach candidate [$block getInsts] {
@@ -174,7 +174,7 @@ foreach inst [$block getInsts] {
     lassign $entry x register
     set x [expr {$x - [[$register getMaster] getWidth] / 2}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
-    $register setLocation $x [expr {$copy_row + ($index % 10) * $row}]
+    $register setLocation $x [expr {$copy_row + ($index % $copy_rows) * $row}]
     $register setPlacementStatus FIRM
     if {$number % 2 == 0} {
       set sinks {}
@@ -193,7 +193,7 @@ foreach inst [$block getInsts] {
       }
       set inverter [lindex $sinks 0]
       $inverter swapMaster $south_inverter
-      $inverter setLocation $x [expr {$copy_row + (10 + $index % 10) * $row}]
+      $inverter setLocation $x [expr {$copy_row + ($copy_rows + $index % $copy_rows) * $row}]
       $inverter setPlacementStatus FIRM
       foreach output [$inverter getITerms] {
         if {![$output isOutputSignal]} {
@@ -220,6 +220,177 @@ foreach inst [$block getInsts] {
   set registers [concat $registers $copy_registers]
 }
 puts "South copies' output nets held from repair: $held_nets"
+# ----------------------------------------------------------------------------
+# Register stages at the ends of long wires
+# ----------------------------------------------------------------------------
+# A register stage only gives a crossing of the die a cycle of its own if it
+# stands at the far end of the wire, where the next cycle's own paths start;
+# left to the placer, a flip-flop with one long net on each side may stand
+# anywhere between. Each flip-flop below, and the buffers or inverters
+# between it and its pin, is therefore set over the pin (or beside the
+# port) that it serves, and held there through global placement like the
+# broadcast registers; legalization then moves it as little as it can.
+
+# Follow a net from a pin, forward through single-load cells or backward
+# through buffers and inverters, to a flip-flop. The list runs from the
+# pin's side to the flip-flop.
+proc stage_chain {net direction what} {
+  set chain {}
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {($direction eq "forward" && [$iterm isInputSignal]) ||
+          ($direction eq "backward" && [$iterm isOutputSignal])} {
+        lappend found $iterm
+      }
+    }
+    if {[llength $found] != 1} {
+      error "$what: [llength $found] cells on net [$net getName]"
+    }
+    set cell [[lindex $found 0] getInst]
+    set master [$cell getMaster]
+    lappend chain $cell
+    if {[$master isSequential]} {
+      return $chain
+    }
+    # Forward, a gate may stand between pin and flip-flop (a reset's AND);
+    # backward, only buffers and inverters, which have one input
+    if {$direction eq "backward" && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      error "$what: [$cell getName] ([$master getName]) before a flip-flop"
+    }
+    set next "NULL"
+    foreach iterm [$cell getITerms] {
+      if {(($direction eq "forward" && [$iterm isOutputSignal]) ||
+           ($direction eq "backward" && [$iterm isInputSignal])) && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      error "$what: [$cell getName] has no net to follow"
+    }
+    set net $next
+  }
+  error "$what: no flip-flop within four cells"
+}
+
+# Set a chain's cells at x (the pin's centre) in one of stage_rows rows from
+# base_row up
+set stage_rows 4
+proc set_stage {chain x base_row index} {
+  global core site row stage_rows registers
+  foreach cell $chain {
+    set cell_x [expr {$x - [[$cell getMaster] getWidth] / 2}]
+    set cell_x [expr {[$core xMin] + (($cell_x - [$core xMin]) / $site) * $site}]
+    $cell setLocation $cell_x [expr {$base_row + ($index % $stage_rows) * $row}]
+    $cell setPlacementStatus FIRM
+    lappend registers [list $cell_x $cell]
+  }
+}
+
+# Partition control stages (u_control0 to u_control3). In top run 18,
+# without them, the sequencer's layer_rows reached the south-east partition
+# 234.1 ps late at sign-off. Each copy stands over its partition's control
+# pins, in the lowest rows above the partition (for a south partition, in
+# the channel). Drain returns: the partitions' drain_sum pins feed the
+# return stage (return_valid, return_sum), which stands over them in the
+# same way, so that the cycle after it carries the crossing to the merger.
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $block_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> number
+  set base_row [expr {[[$inst getBBox] yMax] + round($macro_halo * $dbu)}]
+  set base_row [expr {[$core yMin] + (($base_row - [$core yMin] + $row - 1) / $row) * $row}]
+
+  # Control stage: from each flip-flop forward to the partition's pin
+  set count 0
+  foreach candidate [$block getInsts] {
+    if {![string match "u_control$number/*" [$candidate getName]] ||
+        ![[$candidate getMaster] isSequential]} {
+      continue
+    }
+    set chain [list $candidate]
+    set pin_box ""
+    set current $candidate
+    while {$pin_box eq ""} {
+      set output_net "NULL"
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output_net [$iterm getNet]
+        }
+      }
+      if {$output_net eq "NULL"} {
+        error "[$candidate getName]: no output net behind [$current getName]"
+      }
+      set loads {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "[$candidate getName]: [llength $loads] loads on [$output_net getName]"
+      }
+      set load [lindex $loads 0]
+      if {[$load getInst] eq $inst} {
+        set pin_box [$load getBBox]
+      } elseif {[regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]] && [llength $chain] < 4} {
+        set current [$load getInst]
+        lappend chain $current
+      } else {
+        error "[$candidate getName] reaches [[$load getInst] getName] before [$inst getName]"
+      }
+    }
+    set_stage $chain [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $base_row $count
+    incr count
+  }
+  if {$count == 0} {
+    error "no control stage flip-flops found for [$inst getName]"
+  }
+  puts [format "Control stage of %s: %d flip-flops set over its pins from %.3f um up" \
+          [$inst getName] $count [expr {double($base_row) / $dbu}]]
+
+  # Return stage: from each drain pin forward to its flip-flop
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^drain_sum(_valid|\[[0-9]+\])$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set chain [stage_chain [$iterm getNet] forward "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set box [$iterm getBBox]
+    # The drain pins lie beside the control pins, so the return stage
+    # takes the rows above the control stage's
+    set_stage $chain [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {$base_row + $stage_rows * $row}] $count
+    incr count
+  }
+  if {$count != 65} {
+    error "[$inst getName]: $count drain pins with a return flip-flop, not 65"
+  }
+  puts [format "Return stage of %s: %d flip-flops set over its drain pins" [$inst getName] $count]
+}
+
+# Result registers. The merger's result_data registers drive the ports on
+# the west edge, whose budget leaves them 563 ps of the cycle; placed by the
+# placer over x 27 to 249 um, they missed it by up to 137.4 ps at sign-off
+# (top run 18). Each now stands beside its port, in one of four columns.
+# result_valid and result_last leave through gates with the reset and are
+# left to the placer.
+set count 0
+foreach port [lsort -dictionary [get_ports -quiet {result_data[*]}]] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set chain [stage_chain [$bterm getNet] backward [get_full_name $port]]
+  set box [$bterm getBBox]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set y [expr {[$core yMin] + (($port_y - [$core yMin]) / $row) * $row}]
+  set x [expr {[$core xMin] + round((1.0 + 2.4 * ($count % 4)) * $dbu)}]
+  set_stage $chain $x $y 0
+  incr count
+}
+if {$count != 256} {
+  error "$count result registers set beside their ports, not 256"
+}
+puts "Result registers set beside their ports: $count"
 
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -84,6 +84,14 @@ set macro_halo          2.16
 # (from 145.3 um), and the tap drives the pin along the channel.
 set south_feed_offset   50.0
 set sram_channel        10.8
+# Rows of each partition's copy of the broadcast register (place.tcl), and
+# of a south copy's inverters above it. In ten rows, the 640 flip-flops over
+# a partition's 97 um of block pins filled 94 to 99% of the cell area of the
+# rows from y 155 to 160 um (top run 18's routed database, against a
+# placement density of 60%), and the 10 um squares from y 150 to 160 um
+# held 1,936 of its detailed route's 2,674 violations, most on M2 to M5.
+# In twenty rows they fill about half of it.
+set copy_rows           20
 # The SRAMs stand in two groups that face each other (macros.tcl): the first
 # sram_west_count mirrored, from sram_west_offset um east of the core's west
 # edge, and the rest at the east end.
