@@ -23,9 +23,23 @@ set block [ord::get_db_block]
 # (DRT-1231), whose access the new cells and the kept wires beside it close.
 # The wires of every net of such a cell are destroyed, and the route starts
 # again from the repaired database.
+# Pins without access point: those of the ECO's own route (its log) and
+# those on which an earlier restart stopped, which each restart appends to
+# eco_route_blocked.txt, since its own log is written over by the next one.
+# Top run 21's first restart stopped on a second pin, in its third
+# iteration, after the ECO's route had stopped on a first.
 set log [open $build/logs/eco.log]
 set text [read $log]
 close $log
+# A file older than the ECO's database belongs to an earlier ECO and is
+# left out.
+set blocked_file $build/eco_route_blocked.txt
+if {[file exists $blocked_file] &&
+    [file mtime $blocked_file] >= [file mtime $build/eco_repaired.odb]} {
+  set log [open $blocked_file]
+  append text "\n" [read $log]
+  close $log
+}
 set blocked_insts {}
 foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -69,10 +83,29 @@ if {[llength [unrouted_nets $block 1]] > 0} {
 # Detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
-detailed_route \
-  -droute_end_iter $end_iterations \
-  -output_drc $build/logs/eco_route_violations.rpt \
-  -verbose    1
+if {[catch {
+  detailed_route \
+    -droute_end_iter $end_iterations \
+    -output_drc $build/logs/eco_route_violations.rpt \
+    -verbose    1
+} message]} {
+  if {[regexp {DRT-1231} $message] || [regexp {DRT-1231} $::errorInfo]} {
+    set log [open $build/logs/eco_routed.log]
+    set text [read $log]
+    close $log
+    set found [regexp -all -inline {\[ERROR DRT-1231\] Pin \S+ does not have access point} $text]
+    if {[llength $found] == 0} {
+      error "DRT-1231 without a pin in the log: $message"
+    }
+    set out [open $blocked_file a]
+    foreach line $found {
+      puts $out $line
+    }
+    close $out
+    puts "Pins without access point added to [file tail $blocked_file]: [llength $found]"
+  }
+  error $message
+}
 set violations [detailed_route_num_drvs]
 set open_nets  [unrouted_nets $block]
 puts "Detailed route violations: $violations, nets without wire: [llength $open_nets]"
