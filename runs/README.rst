@@ -41,6 +41,11 @@ violations (``TOP_FINAL_SOURCE=eco_route_violations``) after six iterations;
 its hold is the flat check's worst, since sign-off lists only that hold passes.
 (i) from run 18's placement (run 19: branch ``spread-inverters``, the south
 copies' inverters over 40 rows; run 20: the clock tree of ed1d38a).
+(j) as (e), for run 21: its detailed-route slacks are read on the slow
+corner's extraction alone (hold there from the ECO's two-corner reading); its
+sign-off is of the second ECO restart's database with six violations
+(``TOP_FINAL_SOURCE=eco_route_violations``) after six iterations, and its hold
+is sign-off's worst.
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -109,4 +114,8 @@ yellowfin_gemv/18-band-height-feeds (h)     056dd09  sign-off      -234.1    -55
 yellowfin_gemv/19 spread inverters (i)      (none)   global route  -125.4    -20,685    -33.2    0         --     117,589 um2 die
 yellowfin_gemv/19 detailed route (i)        (none)   detail route  --        --         --       --        3,464  117,589 um2 die
 yellowfin_gemv/20 feed drop buffers (i)     ed1d38a  global route  -100.3    -18,496    -44.3    0         --     117,589 um2 die
+yellowfin_gemv/21 copy rows, stages        de90ad2  global route  -92.8     -9,722     -15.1    0         --     117,589 um2 die
+yellowfin_gemv/21 detailed route (j)       de90ad2  detail route  -71.5     --         -110.0   --        2      117,589 um2 die
+yellowfin_gemv/21 ECO repair (j)           de90ad2  ECO           -52.1     --         +1.0     --        --     117,589 um2 die
+yellowfin_gemv/21-copy-rows-stages (j)     0697f73  sign-off      -179.3    -30,790    +6.1     --        5      117,589 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

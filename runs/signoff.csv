@@ -17,21 +17,21 @@ gemv_partition,setup_slack_ns,0.007607
 gemv_partition,synth_cells,27186
 gemv_partition,timed_endpoints,19456
 gemv_partition,wire_length_um,259341
-yellowfin_gemv,bench_weights_per_cycle,511.95
-yellowfin_gemv,bench_weights_per_cycle_m16,340.45
-yellowfin_gemv,bench_weights_per_cycle_m32,510.5
-yellowfin_gemv,bench_weights_per_cycle_m64,511.25
-yellowfin_gemv,bench_weights_per_cycle_m8,170.89
-yellowfin_gemv,cell_area_um2,10994
+yellowfin_gemv,bench_weights_per_cycle,511.97
+yellowfin_gemv,bench_weights_per_cycle_m16,340.89
+yellowfin_gemv,bench_weights_per_cycle_m32,511
+yellowfin_gemv,bench_weights_per_cycle_m64,511.5
+yellowfin_gemv,bench_weights_per_cycle_m8,171.11
+yellowfin_gemv,cell_area_um2,11525
 yellowfin_gemv,core_area_um2,1.0466e+05
 yellowfin_gemv,die_area_um2,1.1759e+05
 yellowfin_gemv,excepted_endpoints,1228
 yellowfin_gemv,exceptions,18
-yellowfin_gemv,hold_slack_ns,0.002688
+yellowfin_gemv,hold_slack_ns,0.006057
 yellowfin_gemv,max_delays_ns,4.9434
 yellowfin_gemv,period_ns,0.9434
-yellowfin_gemv,power_mw,264.99
-yellowfin_gemv,setup_slack_ns,-0.23409
-yellowfin_gemv,synth_cells,51447
-yellowfin_gemv,timed_endpoints,53088
-yellowfin_gemv,wire_length_um,1.0938e+06
+yellowfin_gemv,power_mw,266.66
+yellowfin_gemv,setup_slack_ns,-0.17925
+yellowfin_gemv,synth_cells,56121
+yellowfin_gemv,timed_endpoints,56656
+yellowfin_gemv,wire_length_um,1.0028e+06

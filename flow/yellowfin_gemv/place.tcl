@@ -153,7 +153,7 @@ foreach inst [$block getInsts] {
       dict set pin_x $bit [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
-  # North partitions (odd numbers) take the lowest ten rows
+  # North partitions (odd numbers) take the lowest copy_rows rows
   set copy_row [expr {$number % 2 == 1 ? $first_row : $first_row + $copy_rows * $row}]
   set copy_registers {}
   set register_pattern [format {^u_broadcast/block%d\\?\[([0-9]+)\\?\]} $number]

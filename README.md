@@ -11,7 +11,7 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
-![yellowfin_gemv, unfinished ECO route (top run 17)](runs/yellowfin_gemv/17-routed.png)
+![yellowfin_gemv, ECO route with six violations left (top run 21)](runs/yellowfin_gemv/21-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
 are in, and CI (`make ci`) last passed from a clean clone at f106e92, the merge of the register stages after top run 18 (exit 0, about 21 minutes). The partition
@@ -19,18 +19,20 @@ is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups 
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf with the same result, top run record 16). Its clock
 trunk layer share (90.1%) still misses the 95% target, which the command does not
-measure. The top is not signed off. Its latest full sign-off (top run 18, every group,
-at 056dd09) is of its ECO database with the route unfinished, on the floorplan of
-c32080d: the band's logic strip under the SRAMs is 32.4 um high in place of 21.6 um,
-and each south partition's clock feed drops over the north partition where no
-block-data wire runs. The ECO's route ended after its last iteration
-(`TOP_ECO_ROUTE_ITERATIONS=5`) at 174 violations with every net routed (run 17:
-1,835), most of them in a strip of the band at y 158 to 161 um, whose cause is not
-found (top run record 18). The sign-off reads setup -234.1 ps (the sequencer's `layer_rows` to the
-south-east partition), output setup -137.4 ps, 3,315 data pins over the slew limit,
-183 route violations, 22 DRC markers, 38 shorts and a clock slew of 228.3 ps at TT on gated copy
-clocks; hold passes. Flat, insertion is 620.0 ps and skew 113.8 ps (run 17: 670.3 and
-186.8 ps). Every miss is in `signoff/pending`, and `make signoff`
+measure. The top is not signed off. Its latest full sign-off (top run 21, every group)
+is of its ECO database with six route violations left, on the floorplan of
+c32080d and the placement of de90ad2: each partition's copy of the broadcast
+register now takes 20 rows in place of 10, since in 10 its flip-flops filled
+94 to 99% of the rows where run 18's route left most of its violations, and the
+register stages of f106e92 stand at the partitions' pins and the result ports.
+The detailed route ended at 2 violations (run 18: 2,674), and the ECO's route,
+after two restarts on pins without access point, at 6 with every net routed
+(run 18: 174). The sign-off reads setup -179.3 ps (the south-east partition's return
+stage to the merger's control logic), output setup -33.3 ps on two ready
+ports, 2,178 data pins over the slew limit, 5 route violations, 4 DRC markers,
+3 shorts and a clock slew of 82.9 ps at TT; hold passes. Flat, insertion is
+598.0 ps, which meets its 600 ps, skew 112.1 ps and clock transition 94.5 ps
+(top run record 21). Every miss is in `signoff/pending`, and `make signoff`
 has not been run as one command from a clean checkout: at the flow's present run
 times (about 70 minutes for the partition, 50 to the top's global route, 60 for its
 detailed route, 90 for the ECO and 40 for the sign-off) it does not fit in one working
@@ -65,19 +67,19 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 17 sign-off at 5fb7b25 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -234.1 ps (run 18, ECO route ended after its sixth iteration with 174 violations, all nets routed), -302.7 ps (run 17), -332.6 ps (run 16); flat -264.2 ps (run 18) | partition sign-off of runs 12 (b8a1086) and 13; top run 18 sign-off at 056dd09 and `checks/flat_timing.sh` on it; runs 17 (5fb7b25) and 16 (3374fcf) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top passes in both modes at every corner (run 18 sign-off), flat +10.7 ps (SS), +2.7 ps (FF) (run 18); run 17: +1.4 ps | partition runs 12 and 13 sign-off; top run 18 sign-off at 056dd09 and `checks/flat_timing.sh` on it; run 17 at 5fb7b25 | partition met, top met on an unfinished route |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 3,315 pins, worst 603.8 ps at a south-west copy pin (run 18); 3,234 pins, worst 558.2 ps (run 17) | partition runs 12 and 13 sign-off; top runs 18 and 17 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 228.3 ps at TT (13 of 10,661 pins over, gated copy clocks, run 18), 129.3 ps (run 17); flat 236.1 ps at u_broadcast/block_valid[2] (run 18), 266.1 ps at the south-west tap input (run 17) | partition run 11 sign-off; top run 18 sign-off at 056dd09 and `checks/clock_tree_flat.sh` on it; run 17 at 5fb7b25 | partition met, top open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 85.9% (run 18, 100 um on M4 in the new south tap nets, moved by ed1d38a), 92.0% (run 17) | partition runs 11 and 13, top runs 18 and 17, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 620.0 ps flat (run 18), 670.3 ps (run 17); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 18 and 17; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 113.8 ps flat (run 18), 186.8 ps (run 17); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 18 and 17; partition run 11 sign-off | open |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -179.3 ps (run 21, ECO route ended after its sixth iteration with 6 violations, all nets routed), -234.1 ps (run 18), -302.7 ps (run 17); output setup -33.3 ps (run 21); flat -179.3 ps (run 21), -264.2 ps (run 18) | partition sign-off of runs 12 (b8a1086) and 13; top run 21 sign-off (flow of de90ad2, restart of 0697f73) and `checks/flat_timing.sh` on it; run 18 at 056dd09, run 17 (5fb7b25) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +6.1 ps (run 21 sign-off, worst of both modes and three corners), flat +7.3 ps (SS), +5.3 ps (FF) (run 21); run 18: +2.7 ps | partition runs 12 and 13 sign-off; top run 21 sign-off and `checks/flat_timing.sh` on it; run 18 at 056dd09 | partition met, top met on an unfinished route |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 2,178 pins, worst 424.8 ps at a south-west copy pin (run 21); 3,315 pins, worst 603.8 ps (run 18) | partition runs 12 and 13 sign-off; top runs 21 and 18 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top 82.9 ps at TT (19 of 11,553 pins over, a leaf of the register tree, run 21), 228.3 ps (run 18); flat 94.5 ps at a leaf buffer's input (run 21), 236.1 ps (run 18) | partition run 11 sign-off; top run 21 sign-off and `checks/clock_tree_flat.sh` on it; run 18 at 056dd09 | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 90.5% (run 21: 126.8 um on M4, 341.0 um on M5 of 6,195.6 um), 85.9% (run 18) | partition runs 11 and 13, top runs 21 and 18, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | 598.0 ps flat (run 21), 620.0 ps (run 18); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 21 and 18; partition run 11 sign-off | met on an unfinished route |
+| Skew, flat | at most 100 ps | 112.1 ps flat (run 21), 113.8 ps (run 18); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 21 and 18; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.47% at 265.0 mW for all levels (run 18), 1.17% (run 17) | partition runs 12 and 13 sign-off; top runs 18 (056dd09) and 17 (5fb7b25) sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 18: 183 route violations, 22 DRC markers (on the deck's sampled windows), 38 LVS shorts and no open net; run 17: 1,897, 262 and 147 | partition runs 12 and 13 sign-off; top runs 18 and 17 sign-off | partition met, top open |
-| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops) | partition run 08, top runs 06 and 15 (e3d716e) | see note |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.43% at 266.7 mW for all levels (run 21), 1.47% (run 18) | partition runs 12 and 13 sign-off; top runs 21 and 18 (056dd09) sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 21: 5 route violations, 4 DRC markers (on the deck's sampled windows), 3 LVS shorts and no open net; run 18: 183, 22 and 38 | partition runs 12 and 13 sign-off; top runs 21 and 18 sign-off | partition met, top open |
+| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops) | partition run 08, top runs 06, 15 (e3d716e) and 21 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
 The top's synthesized count (51,036) is above its planned 20,000: the rotation
@@ -88,22 +90,22 @@ cells.
 
 Known weaknesses, beside the misses above:
 
-- The top's route is not clean on any floorplan. Run 18's ECO route ended its
-  last iteration (`TOP_ECO_ROUTE_ITERATIONS=5`) at 174 violations with every net
-  routed (run 17: 1,835). Most of them, and most of the detailed route's 2,674, lie
-  in a strip of the band from y 158 to 161 um over the north partitions, just above
-  the south copies' flip-flops. Spreading the south copies' output inverters out of
-  that strip (run 19, not on main) left 3,464 detailed-route violations in the same
-  strip, so its cause has not been found (top run record 18, sections 4 and 8).
-- The sequencer's control outputs (``layer_rows`` and the others) and the
-  partitions' drain returns crossed the die in one cycle and missed setup in top
-  run 18 (-234.1 ps, the worst path) and run 17 (-302.7 ps). A multicycle
-  exception is not available for the controls, since a partition loads
-  ``layer_blocks`` one edge after it registers ``layer_start``, and ``drain_row``
-  changes with every drain step. Each group passes one more register at the top
-  since 21585e9, and the result FIFO holds 8 beats (c689214). No layout has been
-  run with these registers, so their slack and the placement of each control copy
-  beside its partition are not yet known; top run 18 predates them.
+- The top's route is not clean. Run 21's ECO route ended its last iteration
+  (`TOP_ECO_ROUTE_ITERATIONS=5`) at 6 violations with every net routed: shorts
+  between supply straps and signal nets in the south-east copies' rows, a short
+  on a south-west copy bit and a spacing marker on a crossing clock net. No
+  scripted stage has yet cleared them on the routed database. The ECO's route
+  stops on a pin without access point (DRT-1231) in its third iteration in
+  every run since 18; the restart stage destroys the named cells' wires and
+  routes again (top run record 21, section 5).
+- The register stages of f106e92 took the controls' crossing (no control path
+  is among the worst), but the result registers, placed beside their ports,
+  pulled the merger west, and the south-east partition's return stage is now
+  about 700 ps of buffered wire from the merger's control logic (setup
+  -179.3 ps, top run 21).
+- The ECO releases the south copies' held nets and buffers them on the route's
+  extraction, and its own route then moves them: their partition pins lead the
+  slew list (424.8 ps, top run 21). Many of the ECO's repair buffers are BUFx2.
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
