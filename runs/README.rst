@@ -46,6 +46,9 @@ corner's extraction alone (hold there from the ECO's two-corner reading); its
 sign-off is of the second ECO restart's database with six violations
 (``TOP_FINAL_SOURCE=eco_route_violations``) after six iterations, and its hold
 is sign-off's worst.
+(k) the partition's layout of run 13, signed off again because its bench
+reads the top RTL, which f106e92 changed; the top's ``levels`` group then
+passed alone (``--only levels``).
 
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Area
@@ -118,4 +121,5 @@ yellowfin_gemv/21 copy rows, stages        de90ad2  global route  -92.8     -9,7
 yellowfin_gemv/21 detailed route (j)       de90ad2  detail route  -71.5     --         -110.0   --        2      117,589 um2 die
 yellowfin_gemv/21 ECO repair (j)           de90ad2  ECO           -52.1     --         +1.0     --        --     117,589 um2 die
 yellowfin_gemv/21-copy-rows-stages (j)     0697f73  sign-off      -179.3    -30,790    +6.1     --        5      117,589 um2 die
+gemv_partition/21 sign-off again (k)       0271b4f  sign-off      +7.6      --         5.3      0         0      12,118 um2 core
 =========================================  =======  ============  ========  =========  =======  ========  =====  ===================

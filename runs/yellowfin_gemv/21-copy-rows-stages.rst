@@ -239,7 +239,11 @@ Synthesized cells, top                     51,447          56,121
   deck ran on 247 of the die's 1,232 windows, which the command draws.
 * ``levels`` failed: the partition's sign-off (``gemv_partition-16``) predates
   the top RTL of f106e92, which its bench reads. The partition's layout has
-  not changed; its sign-off was run again (section 8).
+  not changed. ``signoff run signoff/gemv_partition.toml -j 12 --out
+  build/signoff/gemv_partition-21`` at 0271b4f gave SIGNOFF PASS, 28 groups
+  passed (setup +7.6 ps, hold +5.3 ps, clock slew 41.0 ps, IR drop 0.35%,
+  DRC 0), and ``signoff run signoff/yellowfin_gemv.toml --only levels --out
+  build/signoff/top21-levels`` then passed.
 * ``record`` failed on the figures that changed (cell area, setup slack,
   synthesized cells, timed endpoints, wire length); ``runs/signoff.csv`` now
   holds this run's figures. The group, which cannot run alone, has not been run

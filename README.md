@@ -17,7 +17,7 @@ partial-sum SRAMs.
 are in, and CI (`make ci`) last passed from a clean clone at f106e92, the merge of the register stages after top run 18 (exit 0, about 21 minutes). The partition
 is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
-(+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf with the same result, top run record 16). Its clock
+(+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf and at 0271b4f with the same result, top run records 16 and 21). Its clock
 trunk layer share (90.1%) still misses the 95% target, which the command does not
 measure. The top is not signed off. Its latest full sign-off (top run 21, every group)
 is of its ECO database with six route violations left, on the floorplan of
