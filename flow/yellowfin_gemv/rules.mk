@@ -37,7 +37,7 @@ TOP_ENV := LEVEL=yellowfin_gemv BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) PROJECT_ROOT=$
 
 
 .PHONY: FORCE top-placeholder top-synth top-floorplan top-place top-report top-picture top-bumps \
-        top-stitch top-cts top-grt top-route top-eco top-eco-route top-final top-gds top-views top-clock-layers \
+        top-stitch top-cts top-grt top-route top-eco top-eco-route top-route-clean top-final top-gds top-views top-clock-layers \
         top-routed-picture
 FORCE:
 
@@ -133,6 +133,12 @@ $(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/
 $(eval $(call top_stage,flow/yellowfin_gemv/eco_route.tcl,eco_repaired.odb,eco_routed.odb,$(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/eco_route_iterations.txt))
 $(TOP_BUILD)/eco_routed.odb.key: $(TOP_BUILD)/eco_route_iterations.txt
 top-eco-route: $(TOP_BUILD)/eco_routed.odb
+
+# The last violations of an ECO route that ended its last iteration with
+# some left: the nets that its report names are routed again on that
+# database (route_clean.tcl). TOP_FINAL_SOURCE=clean_routed takes the result.
+$(eval $(call top_stage,flow/yellowfin_gemv/route_clean.tcl,eco_route_violations.odb,clean_routed.odb,$(TOP_BUILD)/logs/eco_route_violations.rpt))
+top-route-clean: $(TOP_BUILD)/clean_routed.odb
 $(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,$(TOP_FINAL_SOURCE).odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER),$(TOP_FINAL_VIEWS)))
 
 top-floorplan: $(TOP_BUILD)/taps.odb

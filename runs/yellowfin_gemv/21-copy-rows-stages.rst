@@ -255,9 +255,9 @@ record; open: routing, drc, lvs, slack, clocks, electrical.
 8. Not done, and next
 =====================
 
-* The route is not clean: six violations are left, which a scripted stage on
-  the routed database (wires of the named nets destroyed, routed again) has
-  not yet been run to clear. None of the top's figures is a sign-off figure.
+* The route is not clean: six violations are left, which the clean-up stage
+  of section 9 has not yet cleared. None of the top's figures is a sign-off
+  figure.
 * The return crossing to the merger: the result registers pulled the merger
   to the west edge. Either the merger's control logic stands where the four
   returns meet, with only its data path running west, or the east returns
@@ -274,3 +274,24 @@ record; open: routing, drc, lvs, slack, clocks, electrical.
 * One comment in ``place.tcl`` still spoke of ten rows for the north copies
   when this run placed the design; it was corrected after the run, which
   changes no command.
+
+9. Route clean-up stage, first try
+==================================
+
+A scripted stage for the last violations on the routed database
+(``route_clean.tcl``, ``make top-route-clean``) reads
+``eco_route_violations.odb``, destroys the wires of every signal net that the
+ECO route's violation report names, and routes those nets again with up to 15
+iterations; supply nets stay. Its first run (8 threads, from 09:13, beside CI)
+destroyed six wires (``net51448``, ``net52621``, ``net56115``, ``net77895``,
+``partition_block[2507]`` and the crossing's ``word_clk`` net) and left, after
+each iteration::
+
+    109 75 59 13 13
+
+It was stopped in its sixth iteration at 09:56, at the end of the session's
+time, with more violations than the six it started from. Its iteration 0
+put the six nets back among their neighbours with 109 conflicts, so the
+repair needs either the neighbours' wires destroyed too, or the supply
+straps' shapes at x 303 um examined first. The stage stays in the flow,
+unjudged; run 21's sign-off is of the ECO restart's database.

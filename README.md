@@ -14,7 +14,7 @@ partial-sum SRAMs.
 ![yellowfin_gemv, ECO route with six violations left (top run 21)](runs/yellowfin_gemv/21-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) last passed from a clean clone at f106e92, the merge of the register stages after top run 18 (exit 0, about 21 minutes). The partition
+are in, and CI (`make ci`) last passed from a clean clone at 0271b4f, after top run 21 (exit 0, about 14 minutes). The partition
 is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf and at 0271b4f with the same result, top run records 16 and 21). Its clock
@@ -93,8 +93,10 @@ Known weaknesses, beside the misses above:
 - The top's route is not clean. Run 21's ECO route ended its last iteration
   (`TOP_ECO_ROUTE_ITERATIONS=5`) at 6 violations with every net routed: shorts
   between supply straps and signal nets in the south-east copies' rows, a short
-  on a south-west copy bit and a spacing marker on a crossing clock net. No
-  scripted stage has yet cleared them on the routed database. The ECO's route
+  on a south-west copy bit and a spacing marker on a crossing clock net. The
+  clean-up stage (`make top-route-clean`), which routes the named nets again,
+  stood at 13 violations after five iterations when it was stopped, so it has
+  not yet cleared them (top run record 21, section 9). The ECO's route
   stops on a pin without access point (DRT-1231) in its third iteration in
   every run since 18; the restart stage destroys the named cells' wires and
   routes again (top run record 21, section 5).
