@@ -150,6 +150,10 @@ set eco_hold_margin  1
 # RSZ-0074. The design is therefore routed globally first, and the extracted
 # parasitics are read again over the route's estimates.
 remove_fillers
+# The global routes of this stage plan M6 over the SRAMs with the same
+# blockages as the route stage's, up to the fill below
+source flow/yellowfin_gemv/planning_blockages.tcl
+set planning_blockages [create_planning_blockages]
 global_route {*}$grt_timing_args -congestion_iterations 15 -allow_congestion
 foreach corner $corners {
   read_spef -corner $corner $build/$source.$corner.spef
@@ -268,6 +272,7 @@ if {[llength $unguided] > 0} {
 # ----------------------------------------------------------------------------
 # Fill and route
 # ----------------------------------------------------------------------------
+destroy_planning_blockages $planning_blockages
 set fill_cells {}
 foreach master $fill_masters {
   foreach flavour $threshold_flavours {

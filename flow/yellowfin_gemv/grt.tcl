@@ -29,46 +29,10 @@ set_dont_use $dont_use_cells
 # trunk layers.
 source flow/yellowfin_gemv/grt_capacity.tcl
 
-# M6 over the SRAMs, for the global route alone. Top run 22's global route
-# reported no overflow, yet it filled M6 over the first west SRAM in the
-# rows of the rotation, whose two halves stand on either side of the west
-# SRAM pair, and the detailed route left 391 violations there (619 after the
-# ECO's route). Doubling the placement's M6 blockages for both routes made
-# it worse (variant B1: 1,815), and a region adjustment raised M6's
-# capacity instead of lowering it (E1). Here each of the placement's M6
-# blockages over an SRAM gets a second one of its height directly above it
-# while the global route plans, and these are destroyed before the database
-# is written, so that the detailed route keeps the whole layer and follows
-# guides planned with less of it: run 22's tree database then routed to 19
-# violations after five iterations (variant E2, top run record 22,
-# section 10). The ECO's global routes do not take them yet.
-set block     [ord::get_db_block]
-set m6_layer  [[ord::get_db_tech] findLayer M6]
-set sram_boxes {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] >= 0} {
-    lappend sram_boxes [$inst getBBox]
-  }
-}
-set planning_blockages {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] ne $m6_layer} {
-    continue
-  }
-  foreach sram $sram_boxes {
-    if {[$box xMin] == [$sram xMin] && [$box xMax] == [$sram xMax] &&
-        [$box yMin] > [$sram yMin] && [$box yMax] < [$sram yMax]} {
-      set height [expr {[$box yMax] - [$box yMin]}]
-      lappend planning_blockages [odb::dbObstruction_create $block $m6_layer \
-        [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $height}]]
-    }
-  }
-}
-if {[llength $planning_blockages] == 0} {
-  error "no M6 blockage over an SRAM to double for the global route"
-}
-puts "M6 blockages over the SRAMs for the global route alone: [llength $planning_blockages]"
+# M6 over the SRAMs is planned with less capacity than the detailed route
+# gets (variant E2, top run record 22, section 10): see the file sourced here.
+source flow/yellowfin_gemv/planning_blockages.tcl
+set planning_blockages [create_planning_blockages]
 
 # Iterations beyond 15 took two minutes each without ending (top run 06), so
 # the route may end with a little overflow, which the detailed route
@@ -89,9 +53,7 @@ global_route {*}$grt_timing_args \
 # grid's overflow again, and repair_design had not finished its first pass
 # after 40 minutes (top run record 08). The cells placed by the tree stage's
 # repair on placement estimates stand.
-foreach obstruction $planning_blockages {
-  odb::dbObstruction_destroy $obstruction
-}
+destroy_planning_blockages $planning_blockages
 estimate_parasitics -global_routing
 foreach corner $corners {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
