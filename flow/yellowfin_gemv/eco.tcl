@@ -142,7 +142,13 @@ foreach net [$block getNets] {
 puts [format "Nets held from repair: %d, worst load slew %.1f ps" $held_nets $worst_held]
 
 set eco_setup_margin 10
-set eco_hold_margin  1
+# Top run 22's ECO ended its hold repair at +1.0 ps on its own parasitics,
+# and the sign-off then found -6.2 ps at SS on three paths from the read
+# buffer to the broadcast's third copy (u_buffer/read_data[568] to
+# u_broadcast/block2[568]), whose capture clock passes the copy's clock gate
+# and arrives 168 ps after the launch clock: the route after the repair moved
+# those paths by about 7 ps. The margin is therefore 10 ps.
+set eco_hold_margin  10
 
 # The resizer builds the buffer trees of a routed design from its global
 # routes, which a detailed-routed database doesn't hold: with none it stopped
