@@ -24,8 +24,9 @@ set block [ord::get_db_block]
 # The wires of every net of such a cell are destroyed, and the route starts
 # again from the repaired database.
 # Pins without access point: those of the ECO's own route (its log) and
-# those on which an earlier restart stopped, which each restart appends to
-# eco_route_blocked.txt, since its own log is written over by the next one.
+# those on which an earlier restart stopped, which the Makefile appends to
+# eco_route_blocked.txt from each restart's finished log, since that log is
+# written over by the next one.
 # Top run 21's first restart stopped on a second pin, in its third
 # iteration, after the ECO's route had stopped on a first.
 set log [open $build/logs/eco.log]
@@ -83,29 +84,13 @@ if {[llength [unrouted_nets $block 1]] > 0} {
 # Detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
-if {[catch {
-  detailed_route \
-    -droute_end_iter $end_iterations \
-    -output_drc $build/logs/eco_route_violations.rpt \
-    -verbose    1
-} message]} {
-  if {[regexp {DRT-1231} $message] || [regexp {DRT-1231} $::errorInfo]} {
-    set log [open $build/logs/eco_routed.log]
-    set text [read $log]
-    close $log
-    set found [regexp -all -inline {\[ERROR DRT-1231\] Pin \S+ does not have access point} $text]
-    if {[llength $found] == 0} {
-      error "DRT-1231 without a pin in the log: $message"
-    }
-    set out [open $blocked_file a]
-    foreach line $found {
-      puts $out $line
-    }
-    close $out
-    puts "Pins without access point added to [file tail $blocked_file]: [llength $found]"
-  }
-  error $message
-}
+# A stop on a pin without access point (DRT-1231) ends the session here;
+# the Makefile then appends the pins that the finished log names to
+# eco_route_blocked.txt for the next restart.
+detailed_route \
+  -droute_end_iter $end_iterations \
+  -output_drc $build/logs/eco_route_violations.rpt \
+  -verbose    1
 set violations [detailed_route_num_drvs]
 set open_nets  [unrouted_nets $block]
 puts "Detailed route violations: $violations, nets without wire: [llength $open_nets]"

@@ -130,7 +130,20 @@ $(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/
 # A restart of the ECO's route from the database that the ECO writes before
 # its route, for a route that stopped on a pin without access point
 # (DRT-1231). TOP_FINAL_SOURCE=eco_routed takes its database.
-$(eval $(call top_stage,flow/yellowfin_gemv/eco_route.tcl,eco_repaired.odb,eco_routed.odb,$(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/eco_route_iterations.txt))
+# A restart that stops on another such pin has its pins appended to
+# eco_route_blocked.txt from its finished log, which the next restart reads:
+# read by the script itself, the log did not yet hold the router's message
+# (top run record 23).
+TOP_ECO_ROUTE_SCRIPT := flow/yellowfin_gemv/eco_route.tcl
+$(TOP_BUILD)/eco_routed.odb.key: $(TOP_BUILD)/eco_repaired.odb FORCE
+	@$(TOP_KEY) $@ $(TOP_BUILD)/eco_repaired.odb flow/stages/kit.tcl $(TOP_ECO_ROUTE_SCRIPT) \
+	  flow/yellowfin_gemv/settings.tcl $(TOP_VIEW_FILES) $(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/eco_route_iterations.txt
+
+$(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/eco_routed.odb.key
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) PARTITION_VIEWS=$(TOP_VIEWS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco_routed.log $(TOP_ECO_ROUTE_SCRIPT) || \
+	  { grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(TOP_BUILD)/logs/eco_routed.log \
+	      | sed 's/^/[ERROR /' >> $(TOP_BUILD)/eco_route_blocked.txt; exit 1; }
 $(TOP_BUILD)/eco_routed.odb.key: $(TOP_BUILD)/eco_route_iterations.txt
 top-eco-route: $(TOP_BUILD)/eco_routed.odb
 
