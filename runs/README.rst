@@ -54,6 +54,12 @@ passed alone (``--only levels``).
 iterations, and its DRC column is the sign-off's count of routing rule
 violations (684, beside 268 shorts); the ECO repair's WNS is its own
 estimate, below its 10 ps margin.
+(m) as (l), for run 23: its placement and tree are run 22's; its sign-off is
+of the fourth ECO restart's database with 58 violations
+(``TOP_FINAL_SOURCE=eco_route_violations``) after six iterations, and its DRC
+column is the sign-off's count of routing rule violations (58, beside 22
+shorts); the ECO repair's WNS is its own estimate, below its 10 ps margin,
+and its hold its 10 ps margin.
 
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Area
@@ -131,4 +137,8 @@ yellowfin_gemv/22 repeaters, layers        5998ff1  global route  -16.3     -514
 yellowfin_gemv/22 detailed route (l)       5998ff1  detail route  -12.3     -61        -108.4   --        391     117,589 um2 die
 yellowfin_gemv/22 ECO repair (l)           5998ff1  ECO           +7.8      --         +1.0     --        --      117,589 um2 die
 yellowfin_gemv/22-repeaters-layers (l)     5998ff1  sign-off      -60.0     -2,299     -6.2     --        684     117,589 um2 die
+yellowfin_gemv/23 planning blockages       ff54231  global route  -16.1     -619       -4.9     0         --      117,589 um2 die
+yellowfin_gemv/23 detailed route (m)       ff54231  detail route  -21.1     -59        -108.6   --        19      117,589 um2 die
+yellowfin_gemv/23 ECO repair (m)           c492d6b  ECO           +1.3      --         +10.0    --        --      117,589 um2 die
+yellowfin_gemv/23-planning-blockages (m)   9f570fa  sign-off      -105.0    -3,399     +13.7    --        58      117,589 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================
