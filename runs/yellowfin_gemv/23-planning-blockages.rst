@@ -228,7 +228,12 @@ beside the sign-off.
 * Setup got worse because the ECO's long-wire buffering of the weight ports
   leaves 28.8 fF between two BUFx4f (160 ps): a maximum wire length for the
   repair, or the weight ports' buffers placed by script along the way to the
-  north partitions, is the next step. The rotation's stride-2 to stride-8
+  north partitions, is the next step. Read on the final database: the port
+  ``weight3_data[180]`` sits on the south edge (x 367.1 um, y 0), its input
+  buffer and two ECO buffers within 4 um of it, and the 28.8 fF net runs
+  from ``wire65381`` (y 3.8 um) to ``wire65380`` (y 75.9 um) in the channel,
+  across the south-east partition, where no buffer can stand, before the
+  north-east partition's pin. The rotation's stride-2 to stride-8
   wires (-65.2 ps) cross the west SRAM pair, as record 22 section 11 states.
 * The south copies' held nets take the wires of each run's detailed route;
   in this run their slew rose to 256.3 ps. Holding them kept the ECO from
