@@ -108,17 +108,22 @@ Of the 58 violations left, 54 lie in the band's west part (24 of them in the
 10-um cells at x 160 to 180 um, y 210 to 220 um) and 4 in its east part;
 39 are on M6, and 23 are shorts.
 
-4. Route clean-up, stopped
-==========================
+4. Route clean-up
+=================
 
 ``make top-route-clean TOP_CORES=12`` (19:55 to 20:30) destroyed the wires
 of the 43 named nets and of every signal net within 0.3 um of a marker
 (322 wires) and routed them again; its iterations ended at::
 
-    2578 343 187 49 48
+    2578 343 187 49 48 48 0
 
-and it was stopped in its sixth iteration, since the session's time left
-the sign-off no later start. Its database was not written.
+with every net routed (peak 31.2 GB), and it wrote ``clean_routed.odb``.
+Its log is written in blocks, and read at 20:29 it still ended at the fifth
+iteration's 48, so the run was taken for unfinished and a kill was sent at
+20:30, 15 seconds after it had ended on its own; the final stage and the
+sign-off of sections 5 and 6 were therefore made on the fourth restart's
+database with its 58 violations. The clean database's sign-off
+(``TOP_FINAL_SOURCE=clean_routed``) is section 10.
 
 5. Final stage and picture
 ==========================
@@ -219,7 +224,8 @@ beside the sign-off.
 
 * The planning blockages work: the route's violations fell from 391 to 19,
   and the ECO's from 619 to 58, with the DRC markers from 90 to 5 and the
-  LVS shorts from 23 to 10. The route is still not clean.
+  LVS shorts from 23 to 10; the clean-up then routed the top to no
+  violation (section 4).
 * The ECO's route restarts stop on a new pin without access point in the
   third iteration each time (four restarts for one ECO). A full route of
   the repaired database from a fresh global route, which the detailed routes
@@ -239,6 +245,5 @@ beside the sign-off.
   in this run their slew rose to 256.3 ps. Holding them kept the ECO from
   buffering them, which run 21 showed made them worse; a placement of the
   copies nearer the south partitions' pins has not been tried.
-* The route clean-up converged slowly on these markers (48 after five
-  iterations, 35 minutes from its start); a longer run of it, or of the
-  restart's own iterations, has not been tried.
+* The route clean-up cleared the 58 violations in seven iterations (35
+  minutes), with the clean-up radius of 0.3 um around each marker.

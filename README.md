@@ -99,8 +99,10 @@ Known weaknesses, beside the misses above:
   blockages over the SRAMs (`planning_blockages.tcl`) took the route from 391 to 19
   violations and the ECO's from 619 to 58. The ECO's route and each restart stop
   on a new pin without access point (DRT-1231) in their third iteration; run 23
-  needed four restarts. The clean-up stage (`make top-route-clean`) has not yet
-  cleared a route (top run records 21, 22 and 23).
+  needed four restarts. The clean-up stage (`make top-route-clean`) then routed
+  that database to no violation by the router's own count (seven iterations,
+  top run record 23, section 4); the sign-off figures above are of the database
+  before the clean-up.
 - The south copies' nets stay held from repair through the ECO with the
   detailed route's wires; 446 of their partition pins are over the slew limit
   (worst 256.3 ps, top run 23; 182.0 ps in run 22). A larger driver does not help: the slew is the
