@@ -60,6 +60,8 @@ of the fourth ECO restart's database with 58 violations
 column is the sign-off's count of routing rule violations (58, beside 22
 shorts); the ECO repair's WNS is its own estimate, below its 10 ps margin,
 and its hold its 10 ps margin.
+(n) run 23's route clean-up database (``TOP_FINAL_SOURCE=clean_routed``), its
+DRC column the sign-off's routing rule violations.
 
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Area
@@ -141,4 +143,5 @@ yellowfin_gemv/23 planning blockages       ff54231  global route  -16.1     -619
 yellowfin_gemv/23 detailed route (m)       ff54231  detail route  -21.1     -59        -108.6   --        19      117,589 um2 die
 yellowfin_gemv/23 ECO repair (m)           c492d6b  ECO           +1.3      --         +10.0    --        --      117,589 um2 die
 yellowfin_gemv/23-planning-blockages (m)   9f570fa  sign-off      -105.0    -3,399     +13.7    --        58      117,589 um2 die
+yellowfin_gemv/23 clean route (n)          9f570fa  sign-off      -104.2    -3,297     +13.7    --        0       117,589 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================

@@ -11,7 +11,7 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
-![yellowfin_gemv, ECO route with 58 violations left, most over the first west SRAM (top run 23)](runs/yellowfin_gemv/23-routed.png)
+![yellowfin_gemv after the route clean-up, no route violation (top run 23)](runs/yellowfin_gemv/23-clean-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
 are in, and CI (`make ci`) last passed from a clean clone at 9f570fa, the flow of top run 23 (exit 0, under 25 minutes). The partition
@@ -20,20 +20,19 @@ apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), 
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf and at 0271b4f with the same result, top run records 16 and 21). Its clock
 trunk layer share (90.1%) still misses the 95% target, which the command does not
 measure. The top is not signed off. Its latest full sign-off (top run 23, every group)
-is of its ECO database with 58 route violations left, on the floorplan of
-c32080d, placed and given its tree by the flow of 5998ff1 (top run 22), and
-routed and repaired by the flow of 9f570fa: the global routes of the route stage
-and of the ECO plan M6 over the SRAMs with a second blockage that the detailed
-route does not see, and the ECO's hold margin is 10 ps. The detailed route then
-left 19 violations (run 22: 391) and the ECO's route 58 (619), after the ECO's
-route and three restarts had stopped on pins without access point. Sign-off lists
-58 route rule violations, 22 shorts, 5 DRC markers and 10 LVS shorts (run 22: 684,
-268, 90 and 23). Hold now passes (+13.7 ps), but setup fell to -105.0 ps (193
-endpoints, TNS -3.4 ns; run 22: -60.0 ps) on the weight ports' long ECO-buffered
-wires to the north partitions and the rotation's wires across the west SRAM pair,
-and data slew to 935 pins over (586), 446 of them the south copies' held nets.
-Flat, insertion is 609.2 ps, skew 110.5 ps and clock transition 135.2 ps (top run
-record 23). Every miss is in `signoff/pending`, and `make signoff`
+is of its route clean-up's database, on the floorplan of c32080d, placed and given
+its tree by the flow of 5998ff1 (top run 22), and routed and repaired by the flow
+of 9f570fa: the global routes of the route stage and of the ECO plan M6 over the
+SRAMs with a second blockage that the detailed route does not see, and the ECO's
+hold margin is 10 ps. The detailed route left 19 violations (run 22: 391), the
+ECO's route 58 (619) after three restarts that stopped on pins without access
+point, and the clean-up none. Routing, LVS and DRC now pass at the top, and hold
+passes (+13.7 ps). Setup misses by 104.2 ps (187 endpoints, TNS -3.3 ns; run 22:
+-60.0 ps) on the weight ports' long ECO-buffered wires across the south row to the
+north partitions and the rotation's wires across the west SRAM pair, and 937 data
+pins are over the slew limit (586), 446 of them the south copies' held nets. Flat,
+insertion is 608.9 ps, skew 110.2 ps and clock transition 135.2 ps (top run record
+23). Every miss is in `signoff/pending`, and `make signoff`
 has not been run as one command from a clean checkout: at the flow's present run
 times (about 70 minutes for the partition, 50 to the top's global route, 60 for its
 detailed route, 90 for the ECO and 40 for the sign-off) it does not fit in one working
@@ -68,18 +67,18 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 17 sign-off at 5fb7b25 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -105.0 ps (run 23, ECO route restart ended after its sixth iteration with 58 violations, all nets routed; 193 endpoints, TNS -3.4 ns), -60.0 ps (run 22), -179.3 ps (run 21); flat -132.1 ps (run 23), -89.7 ps (run 22) | partition sign-off of runs 12 (b8a1086) and 13; top run 23 sign-off (flow of 9f570fa) and `checks/flat_timing.sh` on it; run 22 (5998ff1), run 21 (de90ad2, 0697f73) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +13.7 ps (run 23 sign-off), +5.3 ps flat at FF (run 23); -6.2 ps (run 22) | partition runs 12 and 13 sign-off; top run 23 sign-off and `checks/flat_timing.sh` on it; run 22 | met on an unfinished top route |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 935 pins, worst 289.1 ps, 446 of them south copy pins (run 23); 586 pins, worst 342.3 ps (run 22) | partition runs 12 and 13 sign-off; top runs 23 and 22 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top no clock pin over at TT (runs 23 and 22 sign-off, 34.2 ps in run 22); flat 135.2 ps at SS at a leaf buffer's input in the channel (run 23), 136.5 ps (run 22) | partition run 11 sign-off; top runs 23 and 22 sign-off and `checks/clock_tree_flat.sh` on them | partition met, top met at sign-off on an unfinished route, open flat |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -104.2 ps (run 23, clean route; 187 endpoints, TNS -3.3 ns), -60.0 ps (run 22), -179.3 ps (run 21); flat -129.4 ps (run 23), -89.7 ps (run 22) | partition sign-off of runs 12 (b8a1086) and 13; top run 23 sign-off (flow of 9f570fa) and `checks/flat_timing.sh` on it; run 22 (5998ff1), run 21 (de90ad2, 0697f73) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +13.7 ps (run 23 sign-off), +5.3 ps flat at FF (run 23); -6.2 ps (run 22) | partition runs 12 and 13 sign-off; top run 23 sign-off and `checks/flat_timing.sh` on it; run 22 | met |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 937 pins, worst 289.1 ps, 446 of them south copy pins (run 23, before the clean-up; 935); 586 pins, worst 342.3 ps (run 22) | partition runs 12 and 13 sign-off; top runs 23 and 22 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top no clock pin over at TT (runs 23 and 22 sign-off, 34.2 ps in run 22); flat 135.2 ps at SS at a leaf buffer's input in the channel (run 23, both databases), 136.5 ps (run 22) | partition run 11 sign-off; top runs 23 and 22 sign-off and `checks/clock_tree_flat.sh` on them | partition met, top met at sign-off on an unfinished route, open flat |
 | Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 92.6% (run 23: 161.2 um on M4, 147.4 um on M5 of 5,960.6 um), 92.7% (run 22) | partition runs 11 and 13, top runs 23 and 22, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 609.2 ps flat (run 23, at the return stage), 615.6 ps (run 22); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 23 and 22; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 110.5 ps flat (run 23), 112.4 ps (run 22); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 23 and 22; partition run 11 sign-off | open |
+| Insertion from the corner pin, flat | at most 600 ps | 608.9 ps flat (run 23, at the return stage), 615.6 ps (run 22); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 23 and 22; partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 110.2 ps flat (run 23), 112.4 ps (run 22); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 23 and 22; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
 | Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.45% at 267.0 mW for all levels (run 23), 1.45% (run 22) | partition runs 12 and 13 sign-off; top runs 23 and 22 sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 23: 58 route rule violations and 22 shorts listed, 5 DRC markers (on the deck's sampled windows), 10 LVS shorts and no open net, most over the first west SRAM; run 22: 684, 90 and 23 | partition runs 12 and 13 sign-off; top runs 23 and 22 sign-off | partition met, top open |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 23 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass; before it 58 route rule violations, 5 DRC markers and 10 LVS shorts; run 22: 684, 90 and 23 | partition runs 12 and 13 sign-off; top run 23 sign-off (build/signoff/top23c) and run 22 | met |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops) | partition run 08, top runs 06, 15 (e3d716e) and 21 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -91,18 +90,13 @@ cells.
 
 Known weaknesses, beside the misses above:
 
-- The top's route is not clean. Run 23's fourth ECO route restart ended its last
-  iteration (`TOP_ECO_ROUTE_ITERATIONS=5`) at 58 violations with every net routed,
-  54 of them in the band's west part over and beside the first west SRAM, most on
-  M6: the rotation's stride-2 and stride-8 stages stand on either side of the west
-  SRAM pair, and M6 is the only horizontal signal layer over an SRAM. The planning
-  blockages over the SRAMs (`planning_blockages.tcl`) took the route from 391 to 19
-  violations and the ECO's from 619 to 58. The ECO's route and each restart stop
-  on a new pin without access point (DRT-1231) in their third iteration; run 23
-  needed four restarts. The clean-up stage (`make top-route-clean`) then routed
-  that database to no violation by the router's own count (seven iterations,
-  top run record 23, section 4); the sign-off figures above are of the database
-  before the clean-up.
+- The top's route is clean only after the clean-up stage: run 23's fourth ECO
+  route restart ended at 58 violations, most over the first west SRAM on M6,
+  where the rotation's two halves cross the west SRAM pair, and
+  `make top-route-clean` routed them away in seven iterations (top run record
+  23, sections 4 and 10). The ECO's route and each restart stop on a new pin
+  without access point (DRT-1231) in their third iteration; run 23 needed four
+  restarts.
 - The south copies' nets stay held from repair through the ECO with the
   detailed route's wires; 446 of their partition pins are over the slew limit
   (worst 256.3 ps, top run 23; 182.0 ps in run 22). A larger driver does not help: the slew is the
