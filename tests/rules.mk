@@ -57,6 +57,8 @@ ci: model-test model-test-bad ci-signoff ci-flow ci-early
 # ----------------------------------------------------------------------------
 # Every level from the sources to GDS, the partition first because its views
 # feed the top, then the command at each level and the project's own checks.
+# The top's route, its ECO, the ECO route's restarts and the route clean-up
+# are chained by close_route.sh, which names the final database's source.
 # Every step runs even when an earlier one fails, so one run shows all misses,
 # and each failure leaves a mark that the last step counts.
 SIGNOFF_MARKS := build/signoff/failed
@@ -67,7 +69,7 @@ signoff:
 	-$(MAKE) LEVEL=gemv_partition handoff || touch $(SIGNOFF_MARKS)/partition-flow
 	-signoff run signoff/gemv_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/gemv_partition-full \
 	  || touch $(SIGNOFF_MARKS)/partition-signoff
-	-$(MAKE) top-views top-clock-layers || touch $(SIGNOFF_MARKS)/top-flow
+	-flow/yellowfin_gemv/close_route.sh || touch $(SIGNOFF_MARKS)/top-flow
 	-signoff run signoff/yellowfin_gemv.toml -j $(SIGNOFF_JOBS) --out build/signoff/yellowfin_gemv-full \
 	  || touch $(SIGNOFF_MARKS)/top-signoff
 	-$(MAKE) -k checks model-test scan-shift || touch $(SIGNOFF_MARKS)/checks

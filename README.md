@@ -156,7 +156,11 @@ unfinished route). `TOP_ECO_ROUTE_ITERATIONS` sets the last iteration of both ro
 route ends with violations.
 `make checks` (the project's own target checks), `make bench` (the sign-off bench
 groups alone) and `make signoff` (every level from the sources, the command and the
-checks; not yet run from a clean checkout).
+checks). Its top runs `flow/yellowfin_gemv/close_route.sh`, which chains the top's
+stages with the records' thread counts: the ECO, the ECO route's restarts after a stop
+on a pin without access point, the route clean-up of a restart that ends with
+violations, and the views from the last database that ended clean (named in
+`build/yellowfin_gemv/final_source.txt`).
 
 ## Required tools
 
