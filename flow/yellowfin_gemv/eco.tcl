@@ -141,6 +141,82 @@ foreach net [$block getNets] {
 }
 puts [format "Nets held from repair: %d, worst load slew %.1f ps" $held_nets $worst_held]
 
+# Nets across a partition
+# A net whose pins lie on both sides of a partition crosses it on M7, where
+# no buffer can stand. Top run 23's ECO changed 178 of the 861 such nets of
+# its routed database, mostly by buffers next to their drivers and loads,
+# and its route took the new middle nets around the partition's edge on M2
+# and M3 instead of over it: the net from weight3_data[180]'s buffers grew
+# from 72 um of M7 to 158 um of M2 and M3, 135 ps of wire delay on the
+# sign-off's worst setup path (top run record 24). These nets, with their
+# cells outside the partitions, are held from the repair, so that they keep
+# the detailed route's wires (a resized cell has its nets routed again), and
+# are released after it.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gemv_partition"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+proc pin_centre {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "gemv_partition"} {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} {
+      return [list $x $y]
+    }
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set crossing_nets  {}
+set crossing_insts [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [pin_centre $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $points] < 2} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $partition_boxes {
+    if {($y0 < [$box yMin] && $y1 > [$box yMax] && $x1 > [$box xMin] && $x0 < [$box xMax]) ||
+        ($x0 < [$box xMin] && $x1 > [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax])} {
+      lappend crossing_nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "gemv_partition" && ![$inst isDoNotTouch]} {
+          dict set crossing_insts [$inst getName] $inst
+        }
+      }
+      break
+    }
+  }
+}
+foreach net $crossing_nets {
+  $net setDoNotTouch 1
+}
+foreach inst [dict values $crossing_insts] {
+  $inst setDoNotTouch 1
+}
+puts "Nets across a partition held from repair: [llength $crossing_nets], with [dict size $crossing_insts] cells"
+if {[llength $crossing_nets] == 0} {
+  error "no net across a partition found; the partition outlines were not read"
+}
+
 set eco_setup_margin 10
 # Top run 22's ECO ended its hold repair at +1.0 ps on its own parasitics,
 # and the sign-off then found -6.2 ps at SS on three paths from the read
@@ -175,6 +251,13 @@ repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_mar
   -max_buffer_percent $hold_buffer_percent
 set_dont_use $repeater_dont_use
 repair_design -slew_margin 20 -cap_margin 20
+
+foreach net $crossing_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [dict values $crossing_insts] {
+  $inst setDoNotTouch 0
+}
 
 set locked {}
 foreach inst [$block getInsts] {
