@@ -141,26 +141,30 @@ foreach net [$block getNets] {
 }
 puts [format "Nets held from repair: %d, worst load slew %.1f ps" $held_nets $worst_held]
 
-# Nets across a partition
-# A net whose pins lie on both sides of a partition crosses it on M7, where
-# no buffer can stand. Top run 23's ECO changed 178 of the 861 such nets of
-# its routed database, mostly by buffers next to their drivers and loads,
-# and its route took the new middle nets around the partition's edge on M2
-# and M3 instead of over it: the net from weight3_data[180]'s buffers grew
-# from 72 um of M7 to 158 um of M2 and M3, 135 ps of wire delay on the
-# sign-off's worst setup path (top run record 24). These nets, with their
-# cells outside the partitions, are held from the repair, so that they keep
-# the detailed route's wires (a resized cell has its nets routed again), and
-# are released after it.
-set partition_boxes {}
+# Nets across a macro
+# A net whose pins lie on both sides of a partition or an SRAM crosses it on
+# the layers above, where no buffer can stand. Top run 23's ECO changed 178
+# of the 861 nets across a partition of its routed database, mostly by
+# buffers next to their drivers and loads, and its route took the new middle
+# nets around the partition's edge on M2 and M3 instead of over it: the net
+# from weight3_data[180]'s buffers grew from 72 um of M7 to 158 um of M2 and
+# M3, 135 ps of wire delay on the sign-off's worst setup path. The rotation's
+# stride-2 to stride-8 nets across the west SRAM pair did the same: the net
+# from u_rotation/u_stride2/place45291 went from 113.6 um, mostly M5 and M6,
+# to 138 um with 50.9 um of M3 behind an ECO buffer, and its inverter took
+# 116 ps (top run record 24). These nets, with their cells outside the
+# macros, are held from the repair, so that they keep the detailed route's
+# wires (a resized cell has its nets routed again), and are released after
+# it.
+set macro_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "gemv_partition"} {
-    lappend partition_boxes [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
   }
 }
 proc pin_centre {iterm} {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "gemv_partition"} {
+  if {[[$inst getMaster] isBlock]} {
     lassign [$iterm getAvgXY] ok x y
     if {$ok} {
       return [list $x $y]
@@ -192,13 +196,13 @@ foreach net [$block getNets] {
   set x1 [tcl::mathfunc::max {*}$xs]
   set y0 [tcl::mathfunc::min {*}$ys]
   set y1 [tcl::mathfunc::max {*}$ys]
-  foreach box $partition_boxes {
+  foreach box $macro_boxes {
     if {($y0 < [$box yMin] && $y1 > [$box yMax] && $x1 > [$box xMin] && $x0 < [$box xMax]) ||
         ($x0 < [$box xMin] && $x1 > [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax])} {
       lappend crossing_nets $net
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne "gemv_partition" && ![$inst isDoNotTouch]} {
+        if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
           dict set crossing_insts [$inst getName] $inst
         }
       }
@@ -212,9 +216,9 @@ foreach net $crossing_nets {
 foreach inst [dict values $crossing_insts] {
   $inst setDoNotTouch 1
 }
-puts "Nets across a partition held from repair: [llength $crossing_nets], with [dict size $crossing_insts] cells"
+puts "Nets across a macro held from repair: [llength $crossing_nets], with [dict size $crossing_insts] cells"
 if {[llength $crossing_nets] == 0} {
-  error "no net across a partition found; the partition outlines were not read"
+  error "no net across a macro found; the macro outlines were not read"
 }
 
 set eco_setup_margin 10
