@@ -152,10 +152,12 @@ puts [format "Nets held from repair: %d, worst load slew %.1f ps" $held_nets $wo
 # stride-2 to stride-8 nets across the west SRAM pair did the same: the net
 # from u_rotation/u_stride2/place45291 went from 113.6 um, mostly M5 and M6,
 # to 138 um with 50.9 um of M3 behind an ECO buffer, and its inverter took
-# 116 ps (top run record 24). These nets, with their cells outside the
-# macros, are held from the repair, so that they keep the detailed route's
-# wires (a resized cell has its nets routed again), and are released after
-# it.
+# 116 ps (top run record 24). These nets are held from the repair, so that
+# they keep the detailed route's wires, and are released after it. Their
+# cells cannot be held too: the repair stopped on a buffer before the loads
+# of another net, one of which was such a cell (RSZ-3006). A resize of such
+# a cell would have its nets routed again, so each is set back to its cell
+# after the repair.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -203,7 +205,7 @@ foreach net [$block getNets] {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
-          dict set crossing_insts [$inst getName] $inst
+          dict set crossing_insts [$inst getName] [$inst getMaster]
         }
       }
       break
@@ -212,9 +214,6 @@ foreach net [$block getNets] {
 }
 foreach net $crossing_nets {
   $net setDoNotTouch 1
-}
-foreach inst [dict values $crossing_insts] {
-  $inst setDoNotTouch 1
 }
 puts "Nets across a macro held from repair: [llength $crossing_nets], with [dict size $crossing_insts] cells"
 if {[llength $crossing_nets] == 0} {
@@ -259,9 +258,19 @@ repair_design -slew_margin 20 -cap_margin 20
 foreach net $crossing_nets {
   $net setDoNotTouch 0
 }
-foreach inst [dict values $crossing_insts] {
-  $inst setDoNotTouch 0
+set undone 0
+dict for {name master} $crossing_insts {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+    if {![$inst swapMaster $master]} {
+      error "$name could not be set back to [$master getName]"
+    }
+    incr undone
+  }
 }
+puts "Cells on nets across a macro set back to their cell after the repair: $undone"
+report_worst_slack -max
+report_worst_slack -min
 
 set locked {}
 foreach inst [$block getInsts] {
