@@ -30,7 +30,9 @@ stage top-grt top-route TOP_CORES=12 || fail "the global or detailed route faile
 
 source=eco
 if ! stage top-eco TOP_CORES=12 TOP_ECO_ROUTE_ITERATIONS=$iterations; then
-  [ -e $top/eco_repaired.odb ] || fail "the ECO failed before its route (no eco_repaired.odb)"
+  # The log is written anew by each run, and the route's messages follow the
+  # repaired database's write
+  grep -q '\[INFO DRT-' $top/logs/eco.log || fail "the ECO failed before its route (see $top/logs/eco.log)"
   if ! grep -q 'ERROR DRT-1231' $top/logs/eco.log; then
     fail "the ECO's route failed without a pin without access point (see $top/logs/eco.log)"
   fi

@@ -247,7 +247,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Pin swaps, gate clones and buffer removal disconnect pins from their nets
+# without regard to the held nets: the first repair with the nets across a
+# macro held stopped on a pin swap or clone of a cell on one
+# (ODB-0372, "Attempt to disconnect iterm ... of dont_touch net"). Run 23's
+# repair had made 32 pin swaps, 3 clones and no buffer removal.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 # The hold repair may use the small buffers that the repeaters may not
 unset_dont_use $repeater_dont_use
 repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_margin \
