@@ -36,6 +36,12 @@ if ! stage top-eco TOP_CORES=12 TOP_ECO_ROUTE_ITERATIONS=$iterations; then
   if ! grep -q 'ERROR DRT-1231' $top/logs/eco.log; then
     fail "the ECO's route failed without a pin without access point (see $top/logs/eco.log)"
   fi
+  # Pins that the restarts of an earlier ECO stopped on belong to another
+  # repaired database; the Makefile appends this ECO's restarts' pins
+  blocked=$top/eco_route_blocked.txt
+  if [ -e $blocked ] && ! newer $blocked $top/eco_repaired.odb; then
+    rm -f $blocked
+  fi
   source=
   restart=0
   while [ -z "$source" ]; do
