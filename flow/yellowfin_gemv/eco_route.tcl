@@ -52,6 +52,23 @@ foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access 
 if {[llength $blocked_insts] == 0} {
   error "the ECO log names no pin without access point"
 }
+# Pins on which earlier restarts stopped (eco_route_known_pins.txt)
+set known_file [open flow/yellowfin_gemv/eco_route_known_pins.txt]
+foreach line [split [read $known_file] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string index $pin 0] eq "#"} {
+    continue
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "Known pin without access point left out, no such cell: $pin"
+    continue
+  }
+  if {[lsearch -exact $blocked_insts $inst] < 0} {
+    lappend blocked_insts $inst
+  }
+}
+close $known_file
 
 set destroyed 0
 foreach inst $blocked_insts {

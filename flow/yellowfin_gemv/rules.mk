@@ -137,7 +137,8 @@ $(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/
 TOP_ECO_ROUTE_SCRIPT := flow/yellowfin_gemv/eco_route.tcl
 $(TOP_BUILD)/eco_routed.odb.key: $(TOP_BUILD)/eco_repaired.odb FORCE
 	@$(TOP_KEY) $@ $(TOP_BUILD)/eco_repaired.odb flow/stages/kit.tcl $(TOP_ECO_ROUTE_SCRIPT) \
-	  flow/yellowfin_gemv/settings.tcl $(TOP_VIEW_FILES) $(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/eco_route_iterations.txt
+	  flow/yellowfin_gemv/settings.tcl $(TOP_VIEW_FILES) $(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/eco_route_iterations.txt \
+	  flow/yellowfin_gemv/eco_route_known_pins.txt
 
 $(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/eco_routed.odb.key
 	@mkdir -p $(TOP_BUILD)/logs
