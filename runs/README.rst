@@ -62,6 +62,16 @@ shorts); the ECO repair's WNS is its own estimate, below its 10 ps margin,
 and its hold its 10 ps margin.
 (n) run 23's route clean-up database (``TOP_FINAL_SOURCE=clean_routed``), its
 DRC column the sign-off's routing rule violations.
+(o) run 24: placement, tree, global and detailed route are run 23's; the
+ECO holds the nets across the macros (3eb8041), its repair row is its own
+estimate; one restart with the known pins (cbc840f) ended at 19 violations
+and the route clean-up at none; the sign-off is of the clean-up's database
+(``TOP_FINAL_SOURCE=clean_routed``), its DRC column the sign-off's routing
+rule violations.
+(p) ``make signoff`` from a clean clone at c74af8c (clean-checkout sign-off record):
+the partition's flow gave run 13's final database and views byte for byte,
+and its sign-off passed; the clock-layer report stopped its handoff target
+at 90.1%, as in run 13.
 
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Area
@@ -144,4 +154,7 @@ yellowfin_gemv/23 detailed route (m)       ff54231  detail route  -21.1     -59 
 yellowfin_gemv/23 ECO repair (m)           c492d6b  ECO           +1.3      --         +10.0    --        --      117,589 um2 die
 yellowfin_gemv/23-planning-blockages (m)   9f570fa  sign-off      -105.0    -3,399     +13.7    --        58      117,589 um2 die
 yellowfin_gemv/23 clean route (n)          9f570fa  sign-off      -104.2    -3,297     +13.7    --        0       117,589 um2 die
+yellowfin_gemv/24 ECO repair (o)           3eb8041  ECO           -7.4      --         +10.0    --        --      117,589 um2 die
+yellowfin_gemv/24-held-crossing-nets (o)   cbc840f  sign-off      -29.8     -659       +13.7    --        0       117,589 um2 die
+gemv_partition/clean checkout (p)          c74af8c  sign-off      +7.6      --         5.3      0         0       12,118 um2 core
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================

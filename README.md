@@ -11,7 +11,7 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
 
-![yellowfin_gemv after the route clean-up, no route violation (top run 23)](runs/yellowfin_gemv/23-clean-routed.png)
+![yellowfin_gemv after the route clean-up, no route violation (top run 24)](runs/yellowfin_gemv/24-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
 are in, and CI (`make ci`) last passed from a clean clone at 9f570fa, the flow of top run 23 (exit 0, under 25 minutes). The partition
@@ -19,24 +19,26 @@ is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups 
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf and at 0271b4f with the same result, top run records 16 and 21). Its clock
 trunk layer share (90.1%) still misses the 95% target, which the command does not
-measure. The top is not signed off. Its latest full sign-off (top run 23, every group)
+measure. The top is not signed off. Its latest full sign-off (top run 24, every group)
 is of its route clean-up's database, on the floorplan of c32080d, placed and given
-its tree by the flow of 5998ff1 (top run 22), and routed and repaired by the flow
-of 9f570fa: the global routes of the route stage and of the ECO plan M6 over the
-SRAMs with a second blockage that the detailed route does not see, and the ECO's
-hold margin is 10 ps. The detailed route left 19 violations (run 22: 391), the
-ECO's route 58 (619) after three restarts that stopped on pins without access
-point, and the clean-up none. Routing, LVS and DRC now pass at the top, and hold
-passes (+13.7 ps). Setup misses by 104.2 ps (187 endpoints, TNS -3.3 ns; run 22:
--60.0 ps) on the weight ports' long ECO-buffered wires across the south row to the
-north partitions and the rotation's wires across the west SRAM pair, and 937 data
-pins are over the slew limit (586), 446 of them the south copies' held nets. Flat,
-insertion is 608.9 ps, skew 110.2 ps and clock transition 135.2 ps (top run record
-23). Every miss is in `signoff/pending`, and `make signoff`
-has not been run as one command from a clean checkout: at the flow's present run
-times (about 70 minutes for the partition, 50 to the top's global route, 60 for its
-detailed route, 90 for the ECO and 40 for the sign-off) it does not fit in one working
-session. The table below gives each target against its
+its tree by the flow of 5998ff1 (top run 22), routed by the flow of ff54231 (top run
+23), and repaired and routed again by the flow of cbc840f: the ECO holds the nets
+that cross a partition or an SRAM, so that they keep the detailed route's wires
+over the macro, where run 23's ECO had buffered them at both ends and routed the
+middle nets round the partitions' edges on M2 and M3. One ECO route restart with the
+known pins without access point ended at 19 violations, and the clean-up at none.
+Routing, LVS, DRC and hold (+13.7 ps) pass. Setup misses by 29.8 ps (61 endpoints,
+TNS -0.66 ns; run 23: -104.2 ps, 187 endpoints), 43 of them on the result ready's
+fan-out to the result register within its 0.38 ns input budget, an RTL matter; 866
+data pins are over the slew limit (937), 460 of them the south copies' held nets.
+Flat, setup is -48.0 ps, insertion 609.2 ps, skew 113.1 ps and clock transition
+135.1 ps (top run record 24). Every miss is in `signoff/pending`.
+`make signoff` ran from a clean clone at c74af8c: the partition's flow gave its
+recorded final database and views byte for byte and its sign-off passed, and the
+top's placement came out different from run 22's on the same inputs (its global
+placement did not repeat on the same inputs and thread count); the top had reached its detailed route
+when this was written, and the run does not fit in one working session
+(clean-checkout sign-off record). The table below gives each target against its
 measured figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
@@ -67,18 +69,18 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 17 sign-off at 5fb7b25 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -104.2 ps (run 23, clean route; 187 endpoints, TNS -3.3 ns), -60.0 ps (run 22), -179.3 ps (run 21); flat -129.4 ps (run 23), -89.7 ps (run 22) | partition sign-off of runs 12 (b8a1086) and 13; top run 23 sign-off (flow of 9f570fa) and `checks/flat_timing.sh` on it; run 22 (5998ff1), run 21 (de90ad2, 0697f73) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +13.7 ps (run 23 sign-off), +5.3 ps flat at FF (run 23); -6.2 ps (run 22) | partition runs 12 and 13 sign-off; top run 23 sign-off and `checks/flat_timing.sh` on it; run 22 | met |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 937 pins, worst 289.1 ps, 446 of them south copy pins (run 23, before the clean-up; 935); 586 pins, worst 342.3 ps (run 22) | partition runs 12 and 13 sign-off; top runs 23 and 22 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top no clock pin over at TT (runs 23 and 22 sign-off, 34.2 ps in run 22); flat 135.2 ps at SS at a leaf buffer's input in the channel (run 23, both databases), 136.5 ps (run 22) | partition run 11 sign-off; top runs 23 and 22 sign-off and `checks/clock_tree_flat.sh` on them | partition met, top met at sign-off on an unfinished route, open flat |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11); top 92.6% (run 23: 161.2 um on M4, 147.4 um on M5 of 5,960.6 um), 92.7% (run 22) | partition runs 11 and 13, top runs 23 and 22, `scripts/clock_layers.tcl` | open |
-| Insertion from the corner pin, flat | at most 600 ps | 608.9 ps flat (run 23, at the return stage), 615.6 ps (run 22); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 23 and 22; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 110.2 ps flat (run 23), 112.4 ps (run 22); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 23 and 22; partition run 11 sign-off | open |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -29.8 ps (run 24, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -104.2 ps (run 23), -60.0 ps (run 22); flat -48.0 ps (run 24), -129.4 ps (run 23) | partition sign-off of runs 12 (b8a1086) and 13, again from a clean clone at c74af8c; top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; run 23 (9f570fa), run 22 (5998ff1) | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23); -6.2 ps (run 22) | partition runs 12 and 13 sign-off and the clean clone's; top run 24 sign-off and `checks/flat_timing.sh` on it; runs 23 and 22 | met |
+| Data transition at SS | at most 90 ps | partition 0 pins over; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24); 937 pins, worst 289.1 ps (run 23); 586 pins (run 22) | partition runs 12 and 13 sign-off; top runs 24, 23 and 22 sign-off | partition met, top open |
+| Clock transition | at most 50 ps | partition 41.0 ps at TT; top no clock pin over at TT (runs 24, 23 and 22 sign-off; 34.4 ps in run 24); flat 135.1 ps at SS at a leaf buffer's input in the channel (run 24), 135.2 ps (run 23) | partition run 11 sign-off; top runs 24 and 23 sign-off and `checks/clock_tree_flat.sh` on them | partition met, top open flat |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11; 90.1% again from the clean clone); top 92.3% (run 24), 92.6% (run 23: 161.2 um on M4, 147.4 um on M5 of 5,960.6 um) | partition runs 11 and 13, top runs 24 and 23, `scripts/clock_layers.tcl` | open |
+| Insertion from the corner pin, flat | at most 600 ps | 609.2 ps flat (run 24, at the return stage), 608.9 ps (run 23); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 113.1 ps flat (run 24), 110.2 ps (run 23); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.45% at 267.0 mW for all levels (run 23), 1.45% (run 22) | partition runs 12 and 13 sign-off; top runs 23 and 22 sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 23 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass; before it 58 route rule violations, 5 DRC markers and 10 LVS shorts; run 22: 684, 90 and 23 | partition runs 12 and 13 sign-off; top run 23 sign-off (build/signoff/top23c) and run 22 | met |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.45% at 266.95 mW for all levels (run 24), 1.45% (run 23) | partition runs 12 and 13 sign-off; top runs 24 and 23 sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass; top run 24 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass, as in run 23 | partition runs 12 and 13 sign-off and the clean clone's; top runs 24 (build/signoff/top24) and 23 sign-off | met |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops) | partition run 08, top runs 06, 15 (e3d716e) and 21 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -90,20 +92,34 @@ cells.
 
 Known weaknesses, beside the misses above:
 
-- The top's route is clean only after the clean-up stage: run 23's fourth ECO
-  route restart ended at 58 violations, most over the first west SRAM on M6,
-  where the rotation's two halves cross the west SRAM pair, and
-  `make top-route-clean` routed them away in seven iterations (top run record
-  23, sections 4 and 10). The ECO's route and each restart stop on a new pin
-  without access point (DRT-1231) in their third iteration; run 23 needed four
-  restarts.
+- The top's route is clean only after the clean-up stage: run 24's ECO route
+  restart ended at 19 violations and `make top-route-clean` routed them away
+  in six iterations (top run record 24, section 4). The ECO's route stops on a
+  pin without access point (DRT-1231) in its first iteration, and each restart
+  on a further pin in its third unless the pin is in
+  `flow/yellowfin_gemv/eco_route_known_pins.txt`: the list holds the pins of
+  run 23's restarts, and a new placement will stop on others.
 - The south copies' nets stay held from repair through the ECO with the
-  detailed route's wires; 446 of their partition pins are over the slew limit
-  (worst 256.3 ps, top run 23; 182.0 ps in run 22). A larger driver does not help: the slew is the
-  wire's (top run record 22, section 2).
+  detailed route's wires; 460 of their partition pins are over the slew limit
+  (worst 256.4 ps, top run 24; 182.0 ps in run 22). A larger driver does not help: the slew is the
+  wire's (top run record 22, section 2). The nets across the macros that the
+  ECO now holds keep their slew misses too (worst `wire49994/A`, 267.4 ps).
+- The ECO's setup repair runs without pin swaps, gate clones and buffer
+  removal, which this resizer makes on held nets (ODB-0372), and it cannot
+  hold a held net's cells (RSZ-3006); a cell that it resizes on a held net is
+  set back afterwards (top run record 24, section 3).
+- The top's global placement did not repeat from the same inputs on the same
+  thread count: the clean clone's run placed the top with -93.4 ps at
+  placement where run 22 had -21.1 ps (clean-checkout sign-off record). The
+  top's records therefore describe their own databases, which a rebuild does
+  not give again.
+- Flat, the weight inputs of the north partitions pass four hold buffers of
+  the partition's own repair (about 135 ps), which the partition's input
+  budget hides and which set the flat setup miss (top run record 24,
+  section 6).
 - Leaf buffers of the register tree in the channel (for the control and return
-  stages) hang on nets from the band that cross a north partition: 136.5 ps of
-  transition at SS flat (top run 23).
+  stages) hang on nets from the band that cross a north partition: 135.1 ps of
+  transition at SS flat (top run 24).
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
