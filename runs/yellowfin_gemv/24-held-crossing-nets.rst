@@ -40,7 +40,8 @@ route, which already has those options as at the route stage, gives the
 guides, and it takes these nets round the partition.
 
 The same shape is on the second group of run 23's setup misses (rotation,
--63.8 ps at ``u_rotation/u_stride8/out_data[373]``): the net from
+-65.2 ps at worst; the path read here ends at
+``u_rotation/u_stride8/out_data[373]``, -63.8 ps): the net from
 ``u_rotation/u_stride2/place45291`` (x 125.7 um) to an inverter at x
 180.8 um crosses the west SRAM pair. Before the ECO it was 113.6 um, mostly
 M5 (35.7) and M6 (42.1); the ECO put ``wire65183`` (BUFx4f) at its start,
@@ -81,10 +82,12 @@ keys did not change).
 ======================
 
 ``flow/yellowfin_gemv/close_route.sh`` (12 threads for the ECO, beside the
-partition flow of the clean-checkout run on 6 threads), from 22:53:
+partition flow of the clean-checkout run on 6 threads), from 22:52. A
+first start at c0f1dd9, which held the nets across the partitions alone
+(861 nets), was stopped after a few minutes to take in the SRAMs (25f1ec7).
 
-* First attempt, nets and their cells held (c0f1dd9 and 25f1ec7): 2,101
-  nets and 4,147 cells held; ``repair_design`` stopped on
+* First attempt, nets and their cells held (25f1ec7): 2,101 nets and 4,147
+  cells held; ``repair_design`` stopped on
   ``[ERROR RSZ-3006] Failed to insert buffer before loads for net net49185``
   after ``[WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'wire49185/A'
   is dont_touch``. Cells are therefore not held (517fea2).
@@ -102,7 +105,7 @@ partition flow of the clean-checkout run on 6 threads), from 22:53:
 The ECO's repair (``build/yellowfin_gemv/logs/eco.log``)::
 
   Nets held from repair: 1280, worst load slew 255.9 ps
-  Nets across a macro held from repair: 2101, with 4147 cells
+  Nets across a macro held from repair: 2101, with 4147 cells   (the cells counted, not held)
   repair_design    [INFO RSZ-0034] Found 910 slew violations.
                    [INFO RSZ-0038] Inserted 851 buffers in 819 nets.   (run 23: 1,348 and 1,316)
   setup repair     0*   -45.864 ps   95 endpoints   u_partition1/weight_data[92]
@@ -168,8 +171,9 @@ than 60 um of M2 and M3 over the whole top: 508 (run 23: 491).
 
 The record group compares the figures with ``runs/signoff.csv``, which held
 run 23's; the file now holds this run's. Routing, LVS, DRC (247 of 1,232
-windows), IR drop (1.45%), hold (+13.7 ps), power (266.95 mW) and all the
-other groups pass, as in run 23.
+windows), IR drop (1.60% on VDD at ``wire52398``, 410.0 um by 4.05 um, and
+0.66% on VSS; run 23: 1.45%), hold (+13.7 ps), power (266.95 mW) and all
+the other groups pass, as in run 23.
 
 Setup, by group of endpoints (``timing/func/SS/sta.tsv``):
 

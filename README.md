@@ -79,7 +79,7 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.45% at 266.95 mW for all levels (run 24), 1.45% (run 23) | partition runs 12 and 13 sign-off; top runs 24 and 23 sign-off | met |
+| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.60% on VDD at 266.95 mW for all levels (run 24), 1.45% (run 23) | partition runs 12 and 13 sign-off; top runs 24 and 23 sign-off | met |
 | DRC and LVS | clean | partition DRC 0, LVS pass; top run 24 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass, as in run 23 | partition runs 12 and 13 sign-off and the clean clone's; top runs 24 (build/signoff/top24) and 23 sign-off | met |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops) | partition run 08, top runs 06, 15 (e3d716e) and 21 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
