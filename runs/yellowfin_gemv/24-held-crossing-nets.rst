@@ -190,7 +190,9 @@ Start to end                                               Endpoints  Worst     
 51 weight, 41 rotation at -65.2 ps, 94 result at -33.2 ps, one partition
 reset at -43.2 ps and 6 returns at -4.7 ps.)
 
-The worst path now starts at the ``result_ready`` port (input budget 0.38 ns
+The worst setup path and the worst hold path (+13.7 ps, shift at FF, a
+scan link between two bits of the third broadcast copy) are cut into
+``24-paths.txt``. The worst setup path now starts at the ``result_ready`` port (input budget 0.38 ns
 of the period) and passes a NOR, an OR and ten buffers of the tree that
 spreads the ready to the load enables of the 256-bit result register, before its
 input multiplexer (``NAND2x1``, ``OA211x2``): 416 ps from the port to the
