@@ -62,9 +62,19 @@ the placement report reads::
 Both placements ran on 8 threads. The scan chains, stitched by location,
 differ with it, and so does everything after. The global route read
 -33.0 ps of setup and +0.45 ps of hold on its estimate (run 23: -16.1 and
--4.9 ps). The detailed route was running when this record was written
-(02:51: 21,567 and 2,964 violations after its first two iterations, against
-run 23's 21,960 and 2,997).
+-4.9 ps). The detailed route ended its five iterations at 21,567, 2,964,
+1,678, 61 and 29 violations (run 23: 21,960, 2,997, 1,845, 48, 19), and its
+extraction read -21.3 ps of setup and -111.8 ps of hold at the ECO's start
+(run 23: -21.1 and -108.6 ps). The ECO (c74af8c's, without the hold of the
+nets across the macros) found 1,303 slew violations and put in 1,257
+buffers; its setup repair went from -41.4 ps to -1.6 ps on its own estimate
+with 79 pin swaps and 4 clones, and its hold repair put in 1,662 buffers to
++10.0 ps. Its route stopped on a pin that run 23 never met::
+
+  [ERROR DRT-1231] Pin u_crossing/g_word\[1\].word\[161\]$_DFF_P_/SI does not have access point
+
+and ``close_route.sh`` started the first restart (03:39), which was
+running when this record was written.
 
 4. State
 ========
@@ -85,4 +95,34 @@ Found by this run:
 * The partition's flow repeats exactly from a clean checkout.
 * The top's global placement does not repeat on the same inputs and thread
   count, so a rebuild of the top does not give run 22 to 24's databases
-  again; whether one thread would make it repeat has not been tried.
+  again (section 5 finds the cause).
+* The ECO route's pins without access point depend on the placement: this
+  placement's ECO stopped on another pin than runs 23 and 24.
+
+5. Repeatability of the top's global placement
+==============================================
+
+The placement stage's script, cut after its global placement and writing
+every instance's location to a file (analysis script, not on main), was run
+twice at a time on the working folder's ``taps.odb`` (run 22's):
+
+=====================================================  ==========================================
+Runs                                                   Result
+=====================================================  ==========================================
+1 thread, twice                                        differ from line 7,313 of 75,453;
+                                                       timing-driven delta area 1,829.74 against
+                                                       1,955.01 um2
+1 thread, ``OMP_NUM_THREADS=1``, twice                 first conjugate-gradient residuals differ
+                                                       (0.00614527, 0.00470321); stopped there
+1 thread, ``setarch -R`` (no address randomization)    identical, all 75,453 locations
+4 threads, ``setarch -R``                              identical, all 75,443 locations
+=====================================================  ==========================================
+
+The placement depends on the addresses that the process's memory gets,
+which the kernel randomizes at each start; the thread count is not the
+cause. The top's OpenROAD stages therefore run under ``setarch -R``
+(``TOP_OPENROAD`` in ``flow/yellowfin_gemv/rules.mk``). No top flow has run
+with it yet, so no record's database comes from it; the next rebuild of
+the top will, and a second rebuild should then give the same database.
+The partition's flow repeated with randomization on (section 2) and is
+left as it is.

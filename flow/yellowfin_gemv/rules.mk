@@ -8,7 +8,12 @@ TOP_CORES    := 6
 TOP_SDC      ?= constraints/yellowfin_gemv.func.sdc
 TOP_GRADE    ?= build/grade/asap7_grade.tcl
 TOP_KEY      := scripts/content_key.sh
-TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_CORES)
+# The top's stages run with address-space randomization off: the global
+# placement of the same database gave different placements from one run to
+# the next, on 1 thread too, and the same placement every time with it off,
+# on 1 and on 4 threads (clean-checkout sign-off record, section 5). The
+# partition's flow repeated byte for byte with it on, and is left as it is.
+TOP_OPENROAD := setarch -R openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 
 # The partition's early views (from its clock tree database) once its flow
 # has written them, else a placeholder of its size and ports. Placement, the

@@ -35,9 +35,9 @@ Flat, setup is -48.0 ps, insertion 609.2 ps, skew 113.1 ps and clock transition
 135.1 ps (top run record 24). Every miss is in `signoff/pending`.
 `make signoff` ran from a clean clone at c74af8c: the partition's flow gave its
 recorded final database and views byte for byte and its sign-off passed, and the
-top's placement came out different from run 22's on the same inputs (its global
-placement did not repeat on the same inputs and thread count); the top had reached its detailed route
-when this was written, and the run does not fit in one working session
+top's placement came out different from run 22's on the same inputs (the
+kernel's address randomization, which the top's stages now turn off); the top had
+reached its ECO route's first restart when this was written, and the run does not fit in one working session
 (clean-checkout sign-off record). The table below gives each target against its
 measured figure and the run behind it; run records are under `runs/`.
 
@@ -110,9 +110,11 @@ Known weaknesses, beside the misses above:
   set back afterwards (top run record 24, section 3).
 - The top's global placement did not repeat from the same inputs on the same
   thread count: the clean clone's run placed the top with -93.4 ps at
-  placement where run 22 had -21.1 ps (clean-checkout sign-off record). The
-  top's records therefore describe their own databases, which a rebuild does
-  not give again.
+  placement where run 22 had -21.1 ps. The cause is the kernel's address
+  randomization (the placement repeats under `setarch -R`, on 1 and on 4
+  threads), and the top's OpenROAD stages now run under it, but no top flow
+  has run so yet (clean-checkout sign-off record, section 5). The top's
+  records 22 to 24 describe databases that a rebuild does not give again.
 - Flat, the weight inputs of the north partitions pass four hold buffers of
   the partition's own repair (about 135 ps), which the partition's input
   budget hides and which set the flat setup miss (top run record 24,
@@ -182,7 +184,8 @@ violations, and the views from the last database that ended clean (named in
 
 - `signoff`, the project's sign-off command (only its SIGNOFF PASS is signed off).
 - OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys with
-  `read_slang`, Verilator, Icarus Verilog, KLayout, tclsh with tcllib, `jq`, Python 3.
+  `read_slang`, Verilator, Icarus Verilog, KLayout, tclsh with tcllib, `jq`, Python 3,
+  and `setarch` (util-linux), under which the top's OpenROAD stages run.
 
 ## Layout
 
