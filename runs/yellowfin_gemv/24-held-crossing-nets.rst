@@ -71,7 +71,10 @@ partitions and the SRAMs together.
   with the records' thread counts: the ECO, its route's restarts while they
   stop on a pin without access point, the route clean-up of a restart that
   ends with violations, and the views from the last database that ended
-  clean.
+  clean. An ECO whose own route ends its iterations with violations, without
+  a stop, ends the chain with a message: the clean-up's rule reads the
+  restart's database only. Re-run after a failure, the chain runs the ECO
+  again from its start, since the ECO's database is then missing.
 * ECO route restart (cbc840f): the pins on which run 23's restarts stopped
   are read from ``eco_route_known_pins.txt``.
 
