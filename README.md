@@ -14,7 +14,7 @@ partial-sum SRAMs.
 ![yellowfin_gemv after the route clean-up, no route violation (top run 24)](runs/yellowfin_gemv/24-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) last passed from a clean clone at 3acf174, the flow of top run 24 (exit 0, 14 minutes). The partition
+are in, and CI (`make ci`) last passed from a clean clone at f3e9be5 (exit 0, 14 minutes). The partition
 is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
 apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
 (+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf and at 0271b4f with the same result, top run records 16 and 21). Its clock
