@@ -47,10 +47,10 @@
       "+test=bits2",
       "+test=forwarding,word_collision",
       "+test=rotation",
-      "+test=ingress_reset",
+      "+test=ingress_reset,ingress_reset_queue,ingress_reset_cut",
       "+test=core_reset,short_reset",
       "+test=stalls +seed=1",
-      "+test=errors",
+      "+test=errors,busy_outstanding",
       "+test=random +seed=2",
       "+test=random +seed=3"
     ]

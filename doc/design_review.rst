@@ -67,11 +67,12 @@ flow run that covers it.
        core finds the FIFO not empty and reads stale words, possibly a stale
        configuration.
      - High
-     - An ingress reset alone leaves the write pointer and the words untouched.
-       The core drops its partial data, moves its read pointer to the
-       synchronized write pointer and acknowledges, and only then does the
-       ingress side accept beats.
-     - ``+test=ingress_reset``
+     - An ingress reset alone leaves the words untouched. In the clear
+       handshake the core drops a vector that the reset cut, with its partial
+       data, and moves its read pointer back to that vector's first word, and
+       the ingress side moves its write pointer back to the end of the newest
+       complete vector. Only then does the ingress side accept beats.
+     - ``+test=ingress_reset``, ``ingress_reset_cut``
    * - 6
      - With plain-flop synchronizers, a one-cycle core reset can fall between
        ingress edges and leave the ingress side unreset against zeroed core

@@ -225,9 +225,12 @@ step has been issued, because the next vector would otherwise overwrite blocks
 still to be read, and its first partial-sum writes would overwrite sums still to be
 drained. ``status_busy`` is high from the cycle after a configuration is read from
 the FIFO until the cycle after the last result beat of that layer is transferred,
-that is, it is first sampled low at the edge after that transfer. A vector dropped
-by an ingress reset (section 8.2) ends its layer for ``status_busy`` at once, so it
-falls unless an earlier layer is still returning results.
+that is, it is first sampled low at the edge after that transfer. With the crossing
+FIFO empty and no layer loading, running or draining, ``status_busy`` is high within
+8 core cycles of the ingress edge that accepts a valid configuration beat. A vector
+dropped by an ingress reset (section 8.2) ends its layer for ``status_busy`` when the
+crossing is cleared, before ``ingress_ready`` rises again, so it falls unless an
+earlier layer is still returning results.
 
 Where two requests meet on one resource, the outcome is fixed as follows.
 
@@ -284,6 +287,10 @@ Pin change                 Domain   Last edge that can     Logic in reset   Logi
 ``ingress_rst_n`` rises    Ingress                                          4
 =========================  =======  =====================  ===============  ============
 
+An output that is low from edge n is sampled low at edge n. Logic in reset from
+edge n takes its reset values at edge n, so its registered outputs, ``status_busy``
+and ``status_error`` among them, are low from edge n + 1.
+
 The core domain includes the partitions. They enter reset three edges after the
 top, while ``weightN_ready`` is already low, and leave it at the same edge as the
 top. The ingress domain also follows the core domain's reset. It counts the edges
@@ -293,9 +300,10 @@ the core domain's twelfth edge after ``core_rst_n`` rises.
 
 Every ready output and ``result_valid`` is low from the edge after the last one
 that can complete a transfer until its domain runs again, and a ready output rises
-only when the logic behind it can take a beat. A transfer completed before the
-reset took effect belongs to the traffic before the reset and is discarded, and so
-is a result beat that leaves at such an edge. A source restarts its stream after a
+only when the logic behind it can take a beat. In a core reset, a transfer
+completed before the reset took effect belongs to the traffic before the reset and
+is discarded, and so is a result beat that leaves at such an edge. Section 8.2 gives
+the transfers that an ingress reset alone keeps. A source restarts its stream after a
 reset from its port's ready output alone. It presents its first beat of the new
 stream no earlier than the table's first edge in reset, which follows for a pulse of
 any length, and never counts cycles from the pin's rise. ``weightN_ready`` in particular
@@ -308,7 +316,8 @@ has started a layer.
 ``core_rst_n`` resets both domains, the core first and the ingress domain after it,
 and releases them in the same order. After release the engine is as after power-up:
 the FIFO is empty, no layer is pending, and ``status_error`` and ``status_busy`` are
-low. All beats, layers and results in flight are discarded.
+low. All beats, layers and results in flight are discarded. ``ingress_ready`` rises
+by the 16th ingress edge after the ingress domain runs again.
 
 8.2 Ingress reset
 -----------------
@@ -316,11 +325,19 @@ low. All beats, layers and results in flight are discarded.
 ``ingress_rst_n`` resets the ingress domain alone. ``ingress_ready`` is low from the
 edge after the last transfer in the table above until the core side has cleared
 the crossing, which takes at most 16 ingress cycles after the ingress domain runs
-again. Every beat that the core had not yet read from the crossing FIFO is dropped,
-and so is a vector whose loading had begun: its layer never starts. A layer whose
-vector had been fully read continues, and its results are returned.
-``status_error`` is not changed. The core domain, the weight ports and the result
-port are not affected.
+again.
+
+What the reset keeps follows from the transfers on the ingress port alone. Every
+beat transferred before the reset took effect, including one at the last edge that
+can complete a transfer, is checked as section 3.2 says, and a beat that the checks
+drop sets ``status_error``. A vector whose last activation beat was transferred is
+kept, and its layer runs in the order in which the vectors completed (section 4.4).
+A vector whose configuration beat was transferred but not its last activation beat
+is dropped with all its beats, whether or not the core had begun to load it, and its
+layer never starts. After the reset no vector is pending, so the next beat must be a
+configuration beat (section 3.2). The reset itself does not change ``status_error``.
+The core reads no word from the crossing FIFO while the crossing is cleared, and the
+core domain, the weight ports and the result port are not affected otherwise.
 
 9. Test
 =======
@@ -352,7 +369,8 @@ Port                  Dir   Width  Function
 ``block_ready``       out   1      The next-block register is free
 ``block_data``        in    640    Broadcast block, element i at ``[10i +: 10]``
 ``layer_start``       in    1      One-cycle pulse that starts a layer
-``layer_rows``        in    9      R - 1, held from ``layer_start`` to the layer's end
+``layer_rows``        in    9      R - 1, held from ``layer_start`` until the next
+                                   ``layer_start``
 ``layer_blocks``      in    8      K / 64 - 1, held likewise
 ``layer_bits``        in    1      1 for 3-bit codes, 0 for 2-bit codes, held likewise
 ``layer_done``        out   1      Every partial sum of the layer is written
@@ -368,5 +386,11 @@ Port                  Dir   Width  Function
 
 A block transfers at an edge with ``block_valid`` and ``block_ready`` both high.
 Blocks 0 to K / 64 - 1 of a layer transfer in order. ``layer_start`` is given only
-while the partition is idle, that is after reset or with ``layer_done`` high, and
-clears ``layer_done``. ``drain_valid`` is given only with ``layer_done`` high.
+while the partition is idle, that is after reset or with ``layer_done`` high. After
+``layer_start`` is sampled at edge s, ``layer_done`` is low from edge s + 1, and
+``weight_ready`` and ``block_ready`` can first be high at edge s + 2, the first edge
+at which a weight beat or a block can transfer. A block offered before its layer's
+``layer_start`` waits until the layer has started. ``drain_valid`` is given only
+with ``layer_done`` high. ``drain_row`` is below R, and a row may be drained any
+number of times. A drain step given in the cycle of ``layer_start`` reads the
+previous layer's sums.

@@ -70,7 +70,10 @@ An accepted beat and its ``ingress_config`` bit are captured in a 257-bit holdin
 register. In the next ingress cycle the checks of the interface specification
 (section 3.2) are made on the held beat, which is then written into the FIFO or
 dropped. A drop sets a sticky flag in the ingress domain, which is synchronized
-into the core domain and sets ``status_error``. The flag reaches ``status_error``
+into the core domain and sets ``status_error``. A beat accepted at the last edge
+before an ingress reset is checked, and written or dropped, at the edge at which
+the reset takes effect, like any other. The flag is therefore cleared only with the
+core domain's reset. The flag reaches ``status_error``
 about 4.1 ns after the accepting edge (one ingress cycle, two synchronizer stages
 and the status register), within the 8 core cycles allowed.
 
@@ -92,9 +95,12 @@ the words behind it wait in the FIFO.
 3.3 Clear handshake
 -------------------
 
-An ingress reset alone leaves the write pointer and the FIFO words as they are,
-because the core may still be reading. The FIFO is then cleared by a four-phase
-handshake, in the order given in the following table.
+An ingress reset alone leaves the FIFO words and the write pointer as they are,
+because the core may still be reading. Beside the write pointer the write side
+keeps the end of the newest complete vector, which moves with each write of a
+vector's last activation beat. The words between the two belong to a vector cut by
+the reset. The FIFO is cleared by a four-phase handshake, in the order given in the
+following table.
 
 ====  ===========  ===============================================================
 Step  Domain       Action
@@ -103,27 +109,45 @@ Step  Domain       Action
                    held low
 2     ingress      After release, the clear request is raised once the
                    acknowledge from any earlier clear has fallen
-3     core         On the synchronized request, the read side closes for one cycle
-                   and the head register is emptied
-4     core         The read pointer moves to the synchronized write pointer and the
-                   acknowledge is raised. The sequencer drops a vector that was
-                   still loading and flushes the rotation pipeline
-5     ingress      On the synchronized acknowledge, the request falls and the
-                   pending clear ends, so ``ingress_ready`` may rise a cycle later
-6     core         On the request falling, the acknowledge falls
+3     core         On the synchronized request, the read side stops reading
+4     core         Two cycles later, the read side compares the beats still
+                   missing from the newest vector that it has read with the
+                   words still unread. If more are missing, that vector was cut
+5     core         The acknowledge is raised. For a cut vector, the head register
+                   is emptied, the read pointer moves back to the vector's
+                   configuration word, and the sequencer drops the vector if it
+                   was loading it and flushes the rotation pipeline
+6     ingress      On the synchronized acknowledge, the write pointer moves back
+                   to the end of the newest complete vector, the request falls
+                   and the pending clear ends, so ``ingress_ready`` may rise a
+                   cycle later
+7     core         On the request falling, the acknowledge falls, and the read
+                   side reads again from the next cycle
 ====  ===========  ===============================================================
 
-A vector counts as loading while some of its activation beats have not been taken
-from the head register. A vector whose beats were all taken is completed by the
-rotation pipeline and its layer runs. The request is raised one ingress cycle after
-the last possible change of the write pointer, and the core samples the write
-pointer one cycle after it sees the request, so the pointer is stable when it is
-copied. The ingress side uses the read pointer again only one cycle after the
-acknowledge, for the same reason.
+The read side needs no pointer from the write side for step 4. Every word of a
+complete vector is written before the request, so a vector that the read side has
+begun, with more beats missing than the FIFO still holds, is the cut one, and every
+unread word belongs to it. The read pointer then moves back to its first word, which
+is where the write pointer also moves. Otherwise the cut vector, if there is one,
+lies wholly among the unread words behind the complete ones, and the write
+pointer's move erases it. Every complete vector is therefore read in order, and a
+vector that the sequencer is loading is dropped only when it was cut.
 
-Without an earlier acknowledge still high, ``ingress_ready`` rises about 10 ingress
-cycles after the reset is released. A reset that falls inside an unfinished clear
-first waits for the old acknowledge to fall, which takes longer.
+The read side follows the newest vector from the head register, a cycle after
+each read, so the FIFO words cross only into the head register. The request is
+raised one ingress cycle after the last possible change of the write pointer, and
+the core compares the write pointer two cycles after it sees the request, so the
+pointer is stable then. For the same reason the write side uses the read pointer
+again only one cycle after the acknowledge, and the read side uses the write
+pointer again only one cycle after the request falls. No beat is written while a
+clear is pending. A request already raised runs to its end through a further
+ingress reset, since the core acts on it once and the write pointer must follow,
+and a new clear is made after that reset.
+
+Without an earlier acknowledge still high, ``ingress_ready`` is high about 9
+ingress edges after the ingress domain runs again. A reset that falls inside an
+unfinished clear first waits for the old acknowledge to fall, which takes longer.
 
 After a core reset, a request sampled before the first low sample is ignored,
 because it may be left over from before the reset. The read side stays closed
@@ -226,7 +250,9 @@ drain    Issues drain steps 0 to R - 1 to all partitions together    The last st
 the run state. ``status_busy`` counts layers, up on each configuration taken and
 down on a dropped vector and on each transferred beat with ``result_last``. It is
 high while the count is not zero, because one layer may still be returning results
-while the next one loads.
+while the next one loads. The count has 4 bits for the 10 layers that can be
+outstanding: one loading, one in the output register, and one for each of the 8
+places that the result FIFO entries and the drain steps in flight share.
 
 6.2 Control stage
 -----------------
@@ -332,8 +358,9 @@ Reset           Synchronizer input       Registers after the   Clears
 core domain     ``core_rst_n``           Retiming, nine hold   Core registers, both FIFO read
                                                                pointers, the result FIFO
 ingress domain  ``ingress_rst_n`` and    Retiming              Ingress registers and the pending
-                the core domain's held                         clear. The write pointer only with
-                reset                                          the core domain's reset
+                the core domain's held                         clear. The write pointers, the clear
+                reset                                          request and the dropped-beat flag
+                                                               only with the core domain's reset
 partitions      That of the core         Retiming, six hold,   Each partition, synchronously
                 domain                   two at the top, one
                                          in the partition
@@ -349,7 +376,7 @@ Because the ingress synchronizer's input includes the core domain's held reset, 
 core reset of any length resets both domains and the ingress domain is released
 after the core domain. The write pointer returns to zero when the ingress domain
 is held in reset and a synchronized copy of the core domain's reset is also
-asserted, so an ingress reset alone never moves it.
+asserted, so an ingress reset alone moves it only through the clear.
 
 Each ready output is its ready register ANDed with its domain's reset as it
 leaves the generator. ``weightN_ready`` is partition N's ``weight_ready`` ANDed

@@ -130,8 +130,10 @@ traffic before the reset. A result beat that leaves at such an edge is still
 compared with the model. At the first edge at which its domain is in reset, a source
 drops its old stream and offers the first beat of its new one, which then waits at
 the port through the release. No source counts edges from a pin's rise. An ingress
-reset alone keeps a vector that the core has already read, so a test must not let
-such a reset take the last beat of a vector or a dropped beat in its last cycles,
+reset alone keeps every vector whose last beat was taken before the reset took
+effect and drops a vector that was still incomplete. The bench does not model a
+beat taken at the last edge before such a reset takes effect, so a test must not
+let the reset take the last beat of a vector or a dropped beat in its last cycles,
 and the bench fails a test that does.
 
 2.3 Test lists
@@ -147,9 +149,11 @@ only when every test has passed, and with ``BENCH FAIL`` otherwise.
 3. Runs
 =======
 
-The sign-off command allows twelve runs, which carry the fourteen tests listed below
-with the design-review finding that each covers. Two runs hold two tests each
-(``+test=forwarding,word_collision`` and ``+test=core_reset,short_reset``).
+The sign-off command allows twelve runs, which carry the seventeen tests listed below
+with the design-review finding that each covers. Four runs hold several tests each:
+``+test=forwarding,word_collision``,
+``+test=ingress_reset,ingress_reset_queue,ingress_reset_cut``,
+``+test=core_reset,short_reset`` and ``+test=errors,busy_outstanding``.
 
 =========================  =================================================  ========================
 Test                       Stimulus and check                                 Design-review finding
@@ -187,12 +191,28 @@ Test                       Stimulus and check                                 De
                            all -128, all 127 and small values with many
                            rounding ties.
 ``ingress_reset``          Ingress reset mid-vector (layer dropped and sent   Ingress reset moves the
-                           again), mid-layer with the next layer waiting in   write pointer under a
-                           the crossing (running layer completes, waiting     running reader
-                           one is dropped), and a pulse of 0.3 ns while
-                           idle. A beat is offered as the pin rises, and
-                           ``ingress_ready`` must return within the clearing
-                           time.
+                           again), mid-layer with the next layer's complete   write pointer under a
+                           vector waiting in the crossing (both layers run),  running reader
+                           and a pulse of 0.3 ns while idle. A beat is
+                           offered as the pin rises, and ``ingress_ready``
+                           must return within the clearing time.
+``ingress_reset_queue``    21 ingress reset pulses of 0.3, 0.9 and 1.6 ns     (none)
+                           and 3 core, 5 and 40 ingress cycles and 150 ns,
+                           at several phases of both clocks. Each lands
+                           while layer A (64 x 512) runs with port 0 held
+                           and one or two complete vectors wait behind it.
+                           Port 0 is released before the pulse (by 8 to 103
+                           cycles), inside it, or once the configuration of
+                           layer C, sent after it, is taken. The weight
+                           sources stream A, the waiting layers and C in
+                           the order in which their vectors completed, and
+                           every result is checked.
+``ingress_reset_cut``      Ingress reset pulses that cut a vector while its   (none)
+                           beats are in the crossing FIFO, four times
+                           behind a complete vector that waits for a held
+                           layer and twice while the cut vector loads. The
+                           cut vector is dropped, and every complete vector
+                           before and after it runs and is checked.
 ``core_reset``             Core reset of 30 cycles while weights stream,      Core reset reaches the
                            three of 2 cycles in 2-bit layers, each one        ingress side late
                            cycle later in the weight stream, 0.3 ns while
@@ -231,6 +251,13 @@ Test                       Stimulus and check                                 De
                            a configuration inside a vector, stray activation
                            beats, and a bad configuration during a running
                            layer. Each good layer after them is checked.
+``busy_outstanding``       With ``result_ready`` held low, 1 to 10 layers of  (none)
+                           8 x 64 at 3 bits sent back to back with their
+                           weights offered at once. The port is released
+                           400 cycles after the last weight beat taken.
+                           ``status_busy`` must be high from the first
+                           cycle with a weight ready until the last result
+                           beat is taken, and every result is checked.
 ``random +seed=2``         The shape corners 4,096 x 64 and 8 x 16,384, then  (none)
 ``random +seed=3``         random shapes and bit widths with light stalls.
 =========================  =================================================  ========================

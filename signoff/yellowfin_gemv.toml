@@ -118,7 +118,7 @@ reason = "four-phase handshake that clears the crossing after an ingress reset"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ingress.dropped"]
-reason = "dropped-beat flag, held until the ingress domain is reset"
+reason = "dropped-beat flag, held until a core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -1182,7 +1182,7 @@ module yellowfin_gemv_tb;
     wait_done();
     busy_checks = 1'b1;
 
-    // mid-layer: the running layer completes, the waiting one is dropped
+    // mid-layer: the running layer and the complete one waiting behind it both run
     running = random_layer(256, 2048, 3);
     waiting = random_layer(8, 64, 3);
     send_layer(running);
@@ -1195,15 +1195,6 @@ module yellowfin_gemv_tb;
     set_ingress_reset(1'b0);
     if (weight_queue[0][0] != running || weight_index[0] > running.weight_beats() - 100) begin
       fail("mid-layer ingress reset came too late for the case it tests");
-    end
-
-    // The waiting layer is still unread in the crossing, whether or not its
-    // vector had completed on the port.
-    if (result_queue[result_queue.size() - 1] == waiting) begin
-      void'(result_queue.pop_back());
-      for (int p = 0; p < PARTITIONS; p++) begin
-        void'(weight_queue[p].pop_back());
-      end
     end
     wait_ingress_cycles(3);
     ingress_hold = 1'b1;
@@ -1233,6 +1224,285 @@ module yellowfin_gemv_tb;
     ingress_ready_due = ingress_reset_until + 1 + INGRESS_CLEARING;
     while (ingress_ready_due >= 0) begin
       @(negedge ingress_clk);
+    end
+  endtask
+
+  // The configuration and the first beats of a vector that an ingress reset
+  // will cut
+  task automatic send_partial_vector(input gemv_layer layer, input int beats);
+    push_beat(1'b1, layer.config_beat(), BEAT_CONFIG, null, 1'b0);
+    for (int j = 0; j < beats; j++) begin
+      push_beat(1'b0, layer.activation_beat(j), BEAT_DATA, null, 1'b0);
+    end
+  endtask
+
+  // Waits until the ingress source has nothing more to offer, and then a few
+  // cycles, so that no beat is taken in the last edges before a reset
+  task automatic wait_ingress_drained(input string what);
+    longint deadline;
+
+    deadline = ingress_cycle + 400;
+    while (ingress_beats.size() != 0 && ingress_cycle < deadline) begin
+      @(negedge ingress_clk);
+    end
+    if (ingress_beats.size() != 0) begin
+      fail($sformatf("%s: %0d ingress beats not taken before the reset", what,
+                     ingress_beats.size()));
+    end
+    wait_ingress_cycles(4);
+  endtask
+
+  // Waits until the configuration of the first layer sent after a reset is
+  // taken, and then a few cycles. The crossing FIFO cannot hold that layer's
+  // vector behind the vectors kept, so a held weight port is released then.
+  task automatic wait_vector_started();
+    longint deadline;
+
+    deadline = ingress_cycle + 400;
+    while (!vector_open && ingress_cycle < deadline) begin
+      @(negedge ingress_clk);
+    end
+    wait_ingress_cycles(8);
+  endtask
+
+  // Waits for every layer sent to return, or cleans up with a core reset
+  task automatic wait_done_within(input int limit, input string what);
+    longint deadline;
+
+    deadline = core_cycle + limit;
+    while (work_pending() && core_cycle < deadline) begin
+      @(negedge core_clk);
+    end
+    if (work_pending()) begin
+      fail($sformatf("%s: %0d layers not done within %0d core cycles", what,
+                     result_queue.size(), limit));
+      pulse_core_reset(20 * core_period_ns);
+      wait_core_cycles(8);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        weight_stall[p] = 0;
+      end
+      result_hold = 1'b0;
+      busy_checks = 1'b1;
+    end
+  endtask
+
+  // Port 0 held from the start of layer A
+  localparam int RELEASE_AFTER  = 0;
+  localparam int RELEASE_BEFORE = 1;
+  localparam int RELEASE_DURING = 2;
+
+  task automatic test_ingress_reset_queue();
+    real       widths [7];
+    string     names [3] = '{"after C", "before the pulse", "in the pulse"};
+    int        release_mode;
+    int        advance;
+    real       width;
+    real       core_phase;
+    real       ingress_phase;
+    gemv_layer running;
+    gemv_layer queued;
+    gemv_layer second;
+    gemv_layer resent;
+    int        taken;
+    longint    deadline;
+    string     label;
+    string     outcome;
+
+    // from under one ingress cycle to about 160 core cycles
+    widths = '{0.3, 0.9, 1.6, 3.0 * core_period_ns, 5.0 * INGRESS_PERIOD_NS,
+               40.0 * INGRESS_PERIOD_NS, 150.0};
+
+    for (int i = 0; i < 21; i++) begin
+      width        = widths[i % 7];
+      release_mode = (i / 7 + i) % 3;
+      advance      = 8 + (i * 13) % 96;
+      label        = $sformatf("queue case %0d", i);
+
+      // A running with port 0 held, B complete behind it, and at odd cases a
+      // second complete vector behind B
+      weight_stall[0] = 100;
+      taken   = port_beats[1];
+      running = random_layer(64, 512, 3);
+      queued  = random_layer(16, (i % 2 == 1) ? 64 : 128, 2 + (i % 4 == 0));
+      second  = random_layer(8, 64, 3);
+      send_layer(running);
+      send_layer(queued);
+      if (i % 2 == 1) begin
+        send_layer(second);
+      end
+      deadline = core_cycle + 2000;
+      while (port_beats[1] == taken && core_cycle < deadline) begin
+        @(negedge core_clk);
+      end
+      wait_ingress_drained(label);
+      if (port_beats[1] == taken || weight_queue[0].size() == 0 || weight_queue[0][0] != running ||
+          weight_index[0] != 0) begin
+        fail($sformatf("%s: layer A is not running with port 0 held", label));
+      end
+
+      if (release_mode == RELEASE_BEFORE) begin
+        weight_stall[0] = 0;
+        wait_core_cycles(advance);
+      end
+
+      // phase of the pulse against both clocks
+      wait_core_cycles(i % 4);
+      #(0.11 * ((i * 3) % 8));
+      wait_clear_pulse(width);
+      core_phase    = $realtime - last_core_edge;
+      ingress_phase = $realtime - last_ingress_edge;
+      set_ingress_reset(1'b0);
+      ingress_hold = 1'b1;
+      resent = random_layer(16, 128, 3);
+      send_layer(resent);
+      if (release_mode == RELEASE_DURING) begin
+        #(width / 2.0);
+        weight_stall[0] = 0;
+        #(width / 2.0);
+      end else begin
+        #(width);
+      end
+      set_ingress_reset(1'b1);
+      wait_ingress_ready_after_release();
+      ingress_hold = 1'b0;
+
+      if (release_mode == RELEASE_AFTER) begin
+        wait_vector_started();
+        weight_stall[0] = 0;
+      end
+
+      wait_done_within(4000, label);
+      outcome = $sformatf("%0.2f ns, %0.2f and %0.2f ns after a core and an ingress edge", width,
+                          core_phase, ingress_phase);
+      $display("ingress_reset_queue case %0d: %s, port 0 released %s%s, %0d layers checked", i,
+               outcome, names[release_mode],
+               (release_mode == RELEASE_BEFORE) ? $sformatf(" by %0d cycles", advance) : "",
+               layers_checked);
+    end
+  endtask
+
+  // An ingress reset cuts vector D, whose beats are in the crossing FIFO.
+  // With port 0 held, D waits behind the complete vector B. Without the
+  // hold, D is loading when the reset comes.
+  task automatic test_ingress_reset_cut();
+    real       widths [6];
+    bit        held;
+    int        cut_beats;
+    gemv_layer cut;
+    gemv_layer waiting;
+    string     label;
+    int        taken;
+    longint    deadline;
+
+    widths = '{0.3, 3.0 * core_period_ns, 8.0 * INGRESS_PERIOD_NS, 50.0, 1.6,
+               16.0 * INGRESS_PERIOD_NS};
+
+    for (int i = 0; i < 6; i++) begin
+      held      = i < 4;
+      cut_beats = held ? 1 + i % 2 : 12;
+      label     = $sformatf("cut case %0d", i);
+
+      weight_stall[0] = held ? 100 : 0;
+      taken           = port_beats[1];
+      send_layer(random_layer(held ? 64 : 8, held ? 512 : 64, 3));
+      waiting = random_layer(16, 128, 3);
+      send_layer(waiting);
+      cut = random_layer(32, 1024, 3);
+      send_partial_vector(cut, cut_beats);
+      if (held) begin
+        deadline = core_cycle + 2000;
+        while (port_beats[1] == taken && core_cycle < deadline) begin
+          @(negedge core_clk);
+        end
+      end
+      wait_ingress_drained(label);
+      if (held && (weight_queue[0].size() == 0 || weight_index[0] != 0)) begin
+        fail($sformatf("%s: layer A is not running with port 0 held", label));
+      end
+
+      // C and E after the reset
+      wait_core_cycles(i % 3);
+      #(0.13 * i);
+      wait_clear_pulse(widths[i]);
+      set_ingress_reset(1'b0);
+
+      // A cut vector that was loading may hold status_busy until the
+      // crossing is cleared.
+      busy_checks  = held;
+      ingress_hold = 1'b1;
+      send_layer(random_layer(16, 128, 3));
+      send_layer(random_layer(24, 192, 2));
+      #(widths[i]);
+      set_ingress_reset(1'b1);
+      wait_ingress_ready_after_release();
+      ingress_hold = 1'b0;
+      busy_checks  = 1'b1;
+      wait_vector_started();
+      weight_stall[0] = 0;
+
+      wait_done_within(4000, label);
+      if (held) begin
+        label = "waiting behind B";
+      end else begin
+        label = "loading";
+      end
+      label = $sformatf("%s cut %s after %0d beats", cut.name, label, cut_beats);
+      $display("ingress_reset_cut case %0d: %0.2f ns, %s, %0d layers checked", i, widths[i],
+               label, layers_checked);
+    end
+  endtask
+
+  // Results held while one-beat layers pile up behind the result port.
+  // status_busy must stay high from the first cycle with a weight port ready
+  // until the last result beat is taken.
+  task automatic test_busy_outstanding();
+    int     low_cycles;
+    int     cycles;
+    int     taken;
+    int     taken_before;
+    int     running;
+    longint deadline;
+
+    for (int count = 1; count <= 10; count++) begin
+      result_hold = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        send_layer(random_layer(8, 64, 3), 1'b1);
+      end
+      while (weight_ready == 4'd0) begin
+        @(negedge core_clk);
+      end
+
+      // The port is released 400 cycles after the last weight beat taken.
+      low_cycles   = 0;
+      cycles       = 0;
+      taken_before = -1;
+      deadline     = 0;
+      while (result_queue.size() != 0 || vector_open || ingress_beats.size() != 0) begin
+        if (!status_busy) begin
+          low_cycles++;
+        end
+        cycles++;
+        taken = port_beats[0] + port_beats[1] + port_beats[2] + port_beats[3];
+        if (taken != taken_before) begin
+          taken_before = taken;
+          deadline     = core_cycle + 400;
+        end
+        if (core_cycle >= deadline && result_hold) begin
+          result_hold = 1'b0;
+          running     = count - weight_queue[0].size();
+        end
+        @(negedge core_clk);
+      end
+      result_hold = 1'b0;
+
+      $display("busy_outstanding: %0d layers, %0d with their weights taken, %s", count, running,
+               $sformatf("status_busy low in %0d of %0d cycles", low_cycles, cycles));
+      if (low_cycles != 0) begin
+        fail($sformatf("%0d layers outstanding: status_busy low in %0d of %0d cycles", count,
+                       low_cycles, cycles));
+      end
+      wait_done_within(2000, $sformatf("%0d layers", count));
+      wait_core_cycles(4);
     end
   endtask
 
@@ -1645,20 +1915,23 @@ module yellowfin_gemv_tb;
     power_on_reset();
 
     case (name)
-      "workload":       test_workload();
-      "rate":           test_rate();
-      "back_to_back":   test_back_to_back();
-      "bits2":          test_bits2();
-      "forwarding":     test_forwarding();
-      "rotation":       test_rotation();
-      "ingress_reset":  test_ingress_reset();
-      "core_reset":     test_core_reset();
-      "stalls":         test_stalls();
-      "errors":         test_errors();
-      "word_collision": test_word_collision();
-      "short_reset":    test_short_reset();
-      "random":         test_random();
-      default:          fail($sformatf("unknown test %s", name));
+      "workload":            test_workload();
+      "rate":                test_rate();
+      "back_to_back":        test_back_to_back();
+      "bits2":               test_bits2();
+      "forwarding":          test_forwarding();
+      "rotation":            test_rotation();
+      "ingress_reset":       test_ingress_reset();
+      "ingress_reset_queue": test_ingress_reset_queue();
+      "ingress_reset_cut":   test_ingress_reset_cut();
+      "busy_outstanding":    test_busy_outstanding();
+      "core_reset":          test_core_reset();
+      "stalls":              test_stalls();
+      "errors":              test_errors();
+      "word_collision":      test_word_collision();
+      "short_reset":         test_short_reset();
+      "random":              test_random();
+      default:               fail($sformatf("unknown test %s", name));
     endcase
 
     // nothing more may come out

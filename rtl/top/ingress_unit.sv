@@ -6,12 +6,14 @@
 module ingress_unit (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         core_reset_n,
   input  logic         scan_enable,
   input  logic         ingress_valid,
   output logic         ingress_ready,
   input  logic         ingress_config,
   input  logic [255:0] ingress_data,
   output logic         write_enable,
+  output logic         write_last,
   output logic [256:0] write_word,
   input  logic [3:0]   write_count,
   input  logic         write_blocked,
@@ -89,22 +91,27 @@ module ingress_unit (
   assign config_valid   = rows_valid && columns_valid && bits_valid && reserved_clear;
   assign vector_pending = (beats_expected != 10'd0);
 
+  // A beat accepted at the last edge before a reset is still checked and
+  // written at the reset edge, so every transfer on the port counts. The
+  // dropped flag is therefore cleared only with the core domain.
   assign write_enable = hold_valid && (is_config ? (config_valid && !vector_pending) : vector_pending);
+  assign write_last   = !is_config && (beats_expected == 10'd1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beats_expected <= 10'd0;
-      dropped        <= 1'b0;
-    end else if (hold_valid) begin
-      if (write_enable && is_config) begin
-        beats_expected <= columns[14:5];
-      end else if (write_enable) begin
-        beats_expected <= beats_expected - 10'd1;
-      end
+    end else if (write_enable && is_config) begin
+      beats_expected <= columns[14:5];
+    end else if (write_enable) begin
+      beats_expected <= beats_expected - 10'd1;
+    end
+  end
 
-      if (!write_enable) begin
-        dropped <= 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!reset_n && !core_reset_n) begin
+      dropped <= 1'b0;
+    end else if (hold_valid && !write_enable) begin
+      dropped <= 1'b1;
     end
   end
 

@@ -13,7 +13,7 @@ module layer_sequencer (
   input  logic [9:0]   head_beats,
   input  logic         head_three_bits,
   output logic         head_take,
-  input  logic         crossing_clear,
+  input  logic         crossing_drop,
 
   output logic         seed_load,
   output logic         beat_valid,
@@ -64,7 +64,7 @@ module layer_sequencer (
   assign beat_valid     = (state == LAYER_LOAD) && head_valid && !head_config && (beats_left != 10'd0);
   assign head_take      = take_config || beat_valid;
   assign seed_load      = take_config;
-  assign vector_dropped = (state == LAYER_LOAD) && crossing_clear && (beats_left != 10'd0);
+  assign vector_dropped = (state == LAYER_LOAD) && crossing_drop && (beats_left != 10'd0);
   assign rotation_flush = vector_dropped;
   assign vector_written = (state == LAYER_LOAD) && block_written && (write_address == blocks_minus_one);
 
@@ -196,20 +196,25 @@ module layer_sequencer (
   // ==========================================================================
 
   // One layer can be returning results while the next one loads, so busy
-  // counts layers rather than following the state.
-  logic [1:0] layers_active;
-  logic [1:0] layers_active_next;
+  // counts layers rather than following the state. Ten layers can be
+  // outstanding: one loading, one in the output register and one for each
+  // of the eight result FIFO entries or drain steps in flight.
+  localparam int LAYERS_OUTSTANDING = 10;
+  localparam int LAYER_COUNT_WIDTH  = $clog2(LAYERS_OUTSTANDING + 1);
 
-  assign layers_active_next = layers_active + {1'b0, take_config}
-                              - {1'b0, vector_dropped} - {1'b0, layer_returned};
+  logic [LAYER_COUNT_WIDTH-1:0] layers_active;
+  logic [LAYER_COUNT_WIDTH-1:0] layers_active_next;
+
+  assign layers_active_next = layers_active + LAYER_COUNT_WIDTH'(take_config)
+                              - LAYER_COUNT_WIDTH'(vector_dropped) - LAYER_COUNT_WIDTH'(layer_returned);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      layers_active <= 2'd0;
+      layers_active <= '0;
       status_busy   <= 1'b0;
     end else begin
       layers_active <= layers_active_next;
-      status_busy   <= (layers_active_next != 2'd0);
+      status_busy   <= (layers_active_next != '0);
     end
   end
 

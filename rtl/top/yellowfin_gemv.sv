@@ -93,24 +93,28 @@ module yellowfin_gemv (
   // ==========================================================================
 
   logic         write_enable;
+  logic         write_last;
   logic [256:0] write_word;
   logic [3:0]   write_count;
   logic         write_blocked;
+  logic         write_core_reset_n;
   logic         dropped;
   logic         head_valid;
   logic [256:0] head_word;
   logic         head_take;
-  logic         crossing_clear;
+  logic         crossing_drop;
 
   ingress_unit u_ingress (
     .clk            (ingress_clk),
     .reset_n        (ingress_reset_n),
+    .core_reset_n   (write_core_reset_n),
     .scan_enable    (scan_enable),
     .ingress_valid  (ingress_valid),
     .ingress_ready  (ingress_ready),
     .ingress_config (ingress_config),
     .ingress_data   (ingress_data),
     .write_enable   (write_enable),
+    .write_last     (write_last),
     .write_word     (write_word),
     .write_count    (write_count),
     .write_blocked  (write_blocked),
@@ -118,20 +122,22 @@ module yellowfin_gemv (
   );
 
   crossing_fifo u_crossing (
-    .scan_enable   (scan_enable),
-    .write_clk     (ingress_clk),
-    .write_reset_n (ingress_reset_n),
-    .core_reset_n  (core_reset_n),
-    .write_enable  (write_enable),
-    .write_word    (write_word),
-    .write_count   (write_count),
-    .write_blocked (write_blocked),
-    .read_clk      (core_clk),
-    .read_reset_n  (core_reset_n),
-    .read_valid    (head_valid),
-    .read_word     (head_word),
-    .read_take     (head_take),
-    .read_clear    (crossing_clear)
+    .scan_enable        (scan_enable),
+    .write_clk          (ingress_clk),
+    .write_reset_n      (ingress_reset_n),
+    .core_reset_n       (core_reset_n),
+    .write_enable       (write_enable),
+    .write_last         (write_last),
+    .write_word         (write_word),
+    .write_count        (write_count),
+    .write_blocked      (write_blocked),
+    .write_core_reset_n (write_core_reset_n),
+    .read_clk           (core_clk),
+    .read_reset_n       (core_reset_n),
+    .read_valid         (head_valid),
+    .read_word          (head_word),
+    .read_take          (head_take),
+    .read_drop          (crossing_drop)
   );
 
   // ==========================================================================
@@ -225,7 +231,7 @@ module yellowfin_gemv (
     .head_beats      (head_word[62:53]),
     .head_three_bits (head_word[64]),
     .head_take       (head_take),
-    .crossing_clear  (crossing_clear),
+    .crossing_drop   (crossing_drop),
     .seed_load       (seed_load),
     .beat_valid      (beat_valid),
     .rotation_flush  (rotation_flush),
