@@ -27,8 +27,9 @@ routed database, and that table says which targets are still open.
 2. Clocks
 =========
 
-The block has two clocks, which are asynchronous to each other. They are listed
-below.
+The block has two clocks, which are asynchronous to each other. Both run
+continuously at their rated frequencies, at any phase to each other. They are
+listed below.
 
 ===============  ==========  ==================  =================  ============  ========
 Clock            Period      Source              Pin                Insertion     Skew

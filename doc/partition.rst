@@ -112,7 +112,8 @@ Edge   Register loaded                           Notes
 8      Partial-sum memory write                  Written from the accumulator
 =====  ========================================  ==========================================
 
-The weight path is therefore 8 cycles from the accepting edge to the write.
+The weight-path latency that follows, which is that of a step held in the gearbox,
+is given in the Yellowfin-GEMV specification, section 4.1.
 
 3.2 Block path
 --------------
@@ -285,8 +286,9 @@ apart, so every row of the table occurs.
 ========
 
 ``core_rst_n`` is sampled by an input register, and the partition's control state
-is reset synchronously from that register. The outputs are low from the second
-edge at which ``core_rst_n`` is low until the second edge after it rises. A layer
+is reset synchronously from that register. When ``core_rst_n`` is first sampled
+low at edge a and first sampled high again at edge b, the outputs are low at edges
+a + 2 to b + 1, and ``layer_start`` may first be given at edge b + 1. A layer
 in progress is dropped, and the partial-sum memories keep their contents. Data
 registers and the forwarding selects are not reset, and are used only behind
 valid bits.

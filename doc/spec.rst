@@ -164,38 +164,39 @@ The tile turnover fixes the two latencies below. Both are counted in core
 cycles from edge 0 to the last edge named.
 
 ============  ===================================  ==========================  =====  =======
-Path          Edge 0                               Last edge                   Limit  Planned
+Path          Edge 0                               Last edge                   Limit  Design
 ============  ===================================  ==========================  =====  =======
-Weight path   Beat transfers at a ``weightN_``     Partial-sum SRAM write      9      7
+Weight path   Beat transfers at a ``weightN_``     Partial-sum SRAM write      9      9
               pin (valid and ready high)
 Block path    Buffer address and enable            Partition next-block        4      3
               registered into the SRAMs            register loaded
 ============  ===================================  ==========================  =====  =======
 
+The first step of a beat is written at edge 8. A step held in the 2-bit gearbox,
+which is a half kept from the previous beat or the upper part of a beat held for a
+further cycle, is written at edge 9 counted from the transfer of that beat, so the
+weight path takes 9 cycles.
+
 4.2 Stages
 ----------
 
-The planned register stages are listed below. The weight pins have no register
-at the top, so the edge at which a beat transfers at the pin loads the
-partition's input register.
+The weight path's register stages are those of the partition, listed in the
+gemv_partition datasheet, section 3.1. The weight pins have no register at the
+top, so the edge at which a beat transfers at the pin loads the partition's input
+register. The block path's stages are listed below.
 
-=====  ============================================  =============================================
-Edge   Weight path (partition)                       Block path
-=====  ============================================  =============================================
-0      Input register                                Buffer address and enable into the SRAMs
-1      Unpack register (code selection, gearbox)     Read data register beside the SRAMs
-2      Product register                              Broadcast register above the partition column
-3      Tree stage 1 (carry-save)                     Partition next-block register
-4      Tree stage 2 (carry-save)
-5      Final carry-propagate add
-6      Accumulate register, with forwarding
-7      Partial-sum write
-=====  ============================================  =============================================
+=====  =============================================
+Edge   Block path
+=====  =============================================
+0      Buffer address and enable into the SRAMs
+1      Read data register beside the SRAMs
+2      Broadcast register above the partition column
+3      Partition next-block register
+=====  =============================================
 
-The weight path keeps two cycles of its limit spare and the block path one.
-The spare cycles are kept for a further tree stage or a register on a long
-wire, should placement need one. Long paths found at placement are fixed in the
-RTL first.
+The weight path uses its whole limit, and the block path keeps one cycle spare
+for a register on a long wire, should placement need one. Long paths found at
+placement are fixed in the RTL first.
 
 4.3 Stage budget
 ----------------

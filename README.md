@@ -65,7 +65,7 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 |---|---|---|---|---|
 | Throughput (locked goal) | at least 508 weights per cycle | 511.97 with the register stages of 21585e9 (511.95 before) | bench `+test=workload`, 4,096 x 4,096 3-bit layer, `signoff run --only design,bench` at fc2cbaf; top run 18 sign-off at 056dd09 (511.95) | met |
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 511.00 with the register stages (510.50 before) | bench `+test=rate`, same runs | met |
-| Weight pin to partial-sum write | at most 9 core cycles | 9 (structural count) | `make check-latency` at 26d5093 | met |
+| Weight pin to partial-sum write | at most 9 core cycles | 9 for a step held in the 2-bit gearbox (structural count, Yellowfin-GEMV specification, section 4.1) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 17 sign-off at 5fb7b25 | met |
