@@ -19,8 +19,8 @@ export GRADE_CORNER := slow
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 KEY       := scripts/content_key.sh
 
-.PHONY: FORCE synth floorplan place report picture stitch cts grt route eco gds views early-views clock-layers handoff \
-        scan-shift scan-shift-bad check-floorplan check-floorplan-bad ci-flow
+.PHONY: FORCE synth floorplan place report picture stitch cts grt route eco gds views early-views clock-layers clock-layers-bad handoff \
+        scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad check-floorplan check-floorplan-bad ci-flow
 FORCE:
 
 # Each stage runs when the content of its inputs changes: its key file holds
@@ -86,9 +86,9 @@ $(eval $(call stage,report,placed.odb,place_report.txt,$(SDC) $(GRADE)))
 $(eval $(call stage,stitch,placed.odb,stitched.odb,$(SDC) $(GRADE)))
 $(eval $(call stage,cts,stitched.odb,cts.odb,$(SDC) $(GRADE)))
 $(eval $(call stage,shift_hold,cts.odb,shift_hold.odb,$(SHIFT_SDC) $(GRADE)))
-$(eval $(call stage,grt,shift_hold.odb,grt.odb,$(SDC) $(GRADE)))
+$(eval $(call stage,grt,shift_hold.odb,grt.odb,$(SDC) $(GRADE) flow/stages/leaf_clocks.tcl))
 $(eval $(call stage,drt,grt.odb,routed.odb))
-$(eval $(call stage,eco,routed.odb,eco.odb,$(SDC) $(GRADE) $(BUILD)/routed.slow.spef))
+$(eval $(call stage,eco,routed.odb,eco.odb,$(SDC) $(GRADE) $(BUILD)/routed.slow.spef flow/stages/leaf_clocks.tcl))
 $(BUILD)/eco.odb.key: $(BUILD)/routed.slow.spef
 
 # A second round on the first round's route
@@ -101,11 +101,11 @@ $(BUILD)/eco2.odb: $(BUILD)/eco2.odb.key
 
 # The last slew fixes on the second round's route, in two rounds, the second
 # on the first one's route: drivers sized up, and only their nets routed
-# again. Each round lists the clock pins over the limit at TT first.
+# again. Each round lists the register clock pins over the limit at SS first.
 define slew_round
 $(BUILD)/$(2).odb.key: $(BUILD)/$(1).odb $(BUILD)/$(1).slow.spef FORCE
 	@$(KEY) $$@ $(BUILD)/$(1).odb $(BUILD)/$(1).slow.spef flow/stages/kit.tcl flow/stages/slew.tcl \
-	  flow/stages/clock_slew.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(GRADE)
+	  flow/stages/clock_slew.tcl flow/$(LEVEL)/settings.tcl $(SDC) $(GRADE) flow/stages/leaf_clocks.tcl
 
 $(BUILD)/$(2).odb: $(BUILD)/$(2).odb.key
 	SLEW_SOURCE=$(1) $(OPENROAD) -log $(BUILD)/logs/clock_$(2).log flow/stages/clock_slew.tcl
@@ -116,7 +116,7 @@ $(eval $(call slew_round,slew,slew2))
 
 # Clock buffers whose input is still over the slew limit after both rounds
 # take their input from a nearer trunk net of the same tree level
-$(eval $(call stage,clock_eco,slew2.odb,clock_eco.odb,$(SDC) $(GRADE) $(BUILD)/slew2.slow.spef))
+$(eval $(call stage,clock_eco,slew2.odb,clock_eco.odb,$(SDC) $(GRADE) $(BUILD)/slew2.slow.spef flow/stages/leaf_clocks.tcl))
 $(BUILD)/clock_eco.odb.key: $(BUILD)/slew2.slow.spef
 
 $(eval $(call stage,final,clock_eco.odb,final.odb,$(SDC) $(GRADE)))
@@ -185,8 +185,19 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 # ----------------------------------------------------------------------------
 # Clock layers
 # ----------------------------------------------------------------------------
-$(BUILD)/clock_layers.txt: $(BUILD)/final.odb scripts/clock_layers.tcl
+$(BUILD)/clock_layers.txt: $(BUILD)/final.odb scripts/clock_layers.tcl flow/stages/leaf_clocks.tcl
 	$(OPENROAD) -log $(BUILD)/logs/clock_layers.log scripts/clock_layers.tcl
+
+# The case puts one leaf clock net on M5, so the report must fail on it
+clock-layers-bad: $(BUILD)/final.odb
+	$(OPENROAD) -log $(BUILD)/logs/clock_leaf_layer.log tests/cases/clock_leaf_layer.tcl
+	@if CLOCK_LAYERS_DB=$(BUILD)/clock_leaf_layer_bad.odb CLOCK_LAYERS_REPORT=$(BUILD)/clock_layers_bad.txt \
+	    $(OPENROAD) -log $(BUILD)/logs/clock_layers_bad.log scripts/clock_layers.tcl > /dev/null; then \
+	  echo "clock_layers passed a leaf clock net on M5"; exit 1; \
+	fi
+	@grep -q "^FAIL clock_layers: leaf wire above" $(BUILD)/logs/clock_layers_bad.log || \
+	  { echo "clock_layers missed the leaf clock net on M5"; exit 1; }
+	@echo "clock_layers failed the leaf clock net on M5, as expected"
 
 floorplan: $(BUILD)/taps.odb
 place: $(BUILD)/placed.odb
@@ -243,13 +254,13 @@ check-floorplan-bad: $(BUILD)/stitched.odb
 SCAN_NETLIST ?= $(BUILD)/stitched.v
 
 scan-shift: $(BUILD)/stitched.odb
-	scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(BUILD)/scan_shift
+	scripts/scan_shift_sim.sh gemv_partition $(BUILD)/scan_shift $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 
 # The case opens one link of chain 2, so the test must fail on that chain
 scan-shift-bad: $(BUILD)/stitched.odb
 	$(OPENROAD) -log $(BUILD)/logs/scan_shift_bad.log tests/cases/scan_broken_link.tcl
-	@if scripts/scan_shift_sim.sh $(BUILD)/scan_shift_bad/broken.v $(BUILD)/scan_chains.txt \
-	    $(BUILD)/scan_shift_bad > /dev/null 2>&1; then \
+	@if scripts/scan_shift_sim.sh gemv_partition $(BUILD)/scan_shift_bad $(BUILD)/scan_shift_bad/broken.v \
+	    $(BUILD)/scan_chains.txt > /dev/null 2>&1; then \
 	  echo "scan shift passed a broken chain"; exit 1; \
 	fi
 	@grep -q "^chain 2: .*FAIL" $(BUILD)/scan_shift_bad/scan_shift.log || \
@@ -258,6 +269,34 @@ scan-shift-bad: $(BUILD)/stitched.odb
 	  echo "scan shift failed a chain that is intact"; exit 1; \
 	fi
 	@echo "scan shift failed the broken chain, as expected"
+
+# The block's 32 chains through the top's final netlist with the partition's
+# final netlist in its four places. The netlists come from the final stages,
+# which these targets never run, so a missing one fails the test.
+SCAN_TOP_NETLIST       ?= $(TOP_BUILD)/views/yellowfin_gemv.v
+SCAN_PARTITION_NETLIST ?= build/gemv_partition/views/gemv_partition.v
+SCAN_TOP_LISTS          = $(TOP_BUILD)/scan_chains.txt $(SCAN_PARTITION_NETLIST) build/gemv_partition/scan_chains.txt
+SCAN_TOP_BAD            = $(TOP_BUILD)/scan_shift_bad
+
+scan-shift-top:
+	scripts/scan_shift_sim.sh yellowfin_gemv $(TOP_BUILD)/scan_shift $(SCAN_TOP_NETLIST) $(SCAN_TOP_LISTS)
+
+# The case opens one link of top chain 27, so the test must fail on that
+# chain and pass the other 31
+scan-shift-top-bad:
+	tclsh tests/cases/scan_top_broken_link.tcl $(SCAN_TOP_NETLIST) $(TOP_BUILD)/scan_chains.txt \
+	  $(SCAN_TOP_BAD)/broken.v
+	@if scripts/scan_shift_sim.sh yellowfin_gemv $(SCAN_TOP_BAD) $(SCAN_TOP_BAD)/broken.v \
+	    $(SCAN_TOP_LISTS) > /dev/null 2>&1; then \
+	  echo "scan shift passed a broken top chain"; exit 1; \
+	fi
+	@grep -q "^chain 27: .*FAIL" $(SCAN_TOP_BAD)/scan_shift.log || \
+	  { tail -3 $(SCAN_TOP_BAD)/scan_shift.log; echo "scan shift missed the open link in chain 27"; exit 1; }
+	@grep -E "^chain 27: |^  scan_out\[27\]" $(SCAN_TOP_BAD)/scan_shift.log
+	@if [ "$$(grep -c '^chain [0-9]*: .*PASS$$' $(SCAN_TOP_BAD)/scan_shift.log)" -ne 31 ]; then \
+	  echo "scan shift failed a chain that is intact"; exit 1; \
+	fi
+	@echo "scan shift failed the broken top chain alone, as expected"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

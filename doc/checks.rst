@@ -159,6 +159,41 @@ The checks expect these outputs of each level's flow, for LEVEL ``gemv_partition
 * ``build/LEVEL/views/LEVEL.v``, the netlist of the final database
 * ``build/LEVEL/final.slow.spef`` and ``build/LEVEL/final.fast.spef``, extracted from it
 
+2.7 Scan shift
+--------------
+
+The shift test of the whole block is not one of the checks above, and has its own
+targets. ``make scan-shift-top`` simulates the top's final netlist with the
+partition's final netlist in its four places, in Icarus, and shifts all 32 chains at
+once. Chain ``6p + k`` is chain k of partition p and takes that chain's length and
+polarity from the partition's chain list, and chains 24 to 31 take theirs from the
+top's (``scan_chains.txt`` in each level's build folder, written by its stitch
+stage). Both clocks run at 100 MHz with ``scan_enable`` high and both resets
+released. The kit's cells are modelled from their Liberty functions, the clock gates
+by a latch model, and the SRAMs by the models in ``sim/macros``.
+
+Each chain is fed zeros, then 256 random bits of its own, then zeros again. The
+random bits are timed to leave every chain in the last 256 cycles of the shift, and
+every bit that leaves a full chain has passed through each of its links. Each
+``scan_out`` bit is compared with the ``scan_in`` bit one chain length earlier,
+inverted where the chain inverts. An open link shows as X, an inverted link as every
+bit wrong, and a swapped link as the pattern of another chain or another depth,
+which the test names. A missing file, a line of a chain list that does not parse, a
+chain that is missing or lists another number of flops than its length, a port
+warning from the compiler, a simulator error and a run of more than two hours are
+failures. ``make signoff`` runs the test with the checks.
+
+The fault case, ``make scan-shift-top-bad``, opens the scan input of the hundredth
+flop of top chain 27 in a copy of the top's netlist
+(``tests/cases/scan_top_broken_link.tcl``). The test must fail on chain 27 and pass
+the other 31.
+
+Both targets have so far been run only on the stitched netlists of both levels,
+before the clock tree, given in place of the final ones (``SCAN_TOP_NETLIST`` and
+``SCAN_PARTITION_NETLIST``). All 32 chains passed in 2,592 shift cycles, and the
+fault case failed chain 27 alone as an open link. Each run took about 15 minutes,
+a third of it in compilation.
+
 3. Fault cases
 ==============
 

@@ -216,14 +216,10 @@ Chain    Flip-flops    Polarity    Strip
 1, 3, 5  722           Direct      second, fourth and sixth
 =======  ============  ==========  ================================
 
-The shift test loads a different random pattern through every chain of the
-stitched netlist at 100 MHz, with ``scan_enable`` high, and compares what leaves
-``scan_out`` with what entered ``scan_in`` one chain length earlier. A failing
-chain is reported with its cause where it is one of an open link, an extra
-inversion, a chain one or two flip-flops shorter or longer, or the pattern of
-another chain. The test uses the Liberty functions of the kit's cells and a model
-of the clock gate. It is run by ``make scan-shift``, and ``make scan-shift-bad``
-opens one link of chain 2 and must see that chain fail alone.
+The shift test of the Yellowfin-GEMV target checks, section 2.7, also runs on the
+partition's stitched netlist alone, with its six chains. It is run by ``make
+scan-shift``, and ``make scan-shift-bad`` opens one link of chain 2 and must see
+that chain fail alone.
 
 8. Placement
 ============
@@ -264,10 +260,14 @@ routed there, and not with the platform's average for clock nets, which is
 nearly three times as high.
 
 The router keeps every clock net that drives another clock buffer or gate (the
-trunk) on M5 and M6, and routes the leaf nets, which reach the registers' clock
-pins, on the signal layers. ``scripts/clock_layers.tcl`` sorts the routed clock
-nets into trunk and leaf by walking the tree from the clock port, sums their
-wire by layer and fails when less than 95% of the trunk wire lies on M5 and M6.
+trunk) on M5 and M6. The leaf nets, which reach the clock pins of registers and
+SRAMs, are globally routed on the signal layers, and their guides are then moved
+to M4 and below (``flow/stages/leaf_clocks.tcl``) after every global route whose
+nets the detailed router takes, because this version's router cannot hold a
+net to a layer range of its own. ``scripts/clock_layers.tcl`` sorts the routed
+clock nets into trunk and leaf by walking the tree from the clock port, sums
+their wire by layer, and fails when less than 95% of the trunk wire lies on M5
+and M6 or when any leaf wire lies on M5 or above.
 
 The tree builder gives the last cluster of each tree whatever registers are left,
 wherever they lie. On the current-block tree that cluster spanned 132 um, and its
@@ -276,8 +276,10 @@ whose registers span more than the cluster diameter of 30 um is therefore cut
 along its longer side into groups of equal count. The group nearest the leaf
 buffer keeps it, and each other group gets a buffer of the same size, fed from
 the leaf buffer's input and placed at the group's centre, so it sees the same
-latency up to there. The stages that change the tree print the five slowest
-register clock pins, because repair leaves clock nets alone.
+latency up to there. Repair leaves clock nets alone, so the global route stage
+prints the five slowest register clock pins and the number over 50 ps at SS,
+and the slew stages size up the drivers of those pins on the extracted
+parasitics.
 
 A macro clock pin loads 25 fF, as much as fifty flip-flops. The macros' clock pins
 are therefore taken off the clock before the tree is built, so that the tree
@@ -376,7 +378,7 @@ Setup slack, SS / TT / FF              at least 0      5.8 / 114.3 / 152.7 ps
 Hold slack in ``func``, SS / FF        at least 0      22.3 / 12.8 ps
 Hold slack in ``shift``, SS / FF       at least 0      -73.2 / -30.3 ps
 Data slew at SS                        at most 90 ps   106 ps, 99 pins over
-Clock-pin slew at TT                   at most 50 ps   69.7 ps, 25 pins over
+Clock-pin slew at SS                   at most 50 ps   not measured (69.7 ps at TT, 25 pins over)
 Mean clock arrival, SS / FF                            226.0 / 132.1 ps
 Clock skew                                             49.2 ps
 Port skew                                              18.7 ps

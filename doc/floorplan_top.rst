@@ -338,7 +338,8 @@ strips of equal count, one chain each, from south to north. Each chain runs east
 along the south half of its strip and back west along the north half, so it
 starts and ends near its pins on the west edge. Each new scan port gets a
 buffer beside its pin. The partitions' 24 chains run through the partition pins
-as connected in the RTL.
+as connected in the RTL. All 32 chains are shift-tested on the final netlists
+of both levels, as the Yellowfin-GEMV target checks describe in section 2.7.
 
 9. Clock tree
 =============
@@ -357,7 +358,10 @@ taps stood on the trunk line too, and the 80 um of M7 between tap and pin gave
 a clock transition of 293 ps at the south-east partition's pin. Delay buffers
 that balance a south-row tap stand on the trunk line above it, not in the
 channel. Trunk nets and the tree's upper levels are routed on M6 and
-M7, and leaf nets on the signal layers.
+M7, and leaf nets, which reach the clock pins of registers and SRAMs, on M4 and
+below (their global-route guides are moved there, as in the partition). The net
+from a tap to a partition's clock pin counts as trunk, since the partition's
+own trunk continues behind the pin.
 
 Every ``core_clk`` register of the top loads through an enable, so the top's
 registers form one tree, built by the tree builder from a root in the middle

@@ -7,52 +7,17 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 source flow/$level/settings.tcl
 set database [expr {[info exists ::env(CLOCK_LAYERS_DB)] ? $::env(CLOCK_LAYERS_DB) : "$build/final.odb"}]
+set report_file [expr {[info exists ::env(CLOCK_LAYERS_REPORT)] ? $::env(CLOCK_LAYERS_REPORT) : "$build/clock_layers.txt"}]
 read_db $database
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Clock nets from the clock port
+# Clock nets from the clock ports
 # ----------------------------------------------------------------------------
-# A net that reaches the clock pin of a register or a macro is a leaf; every
-# other net of the tree is trunk. The walk passes through buffers, inverters
-# and clock gates.
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    return 1
-  }
-  if {![regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-    return 0
-  }
-  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]
-}
-
-set classes [dict create]
-set pending [list [[$block findBTerm $clock_port] getNet]]
-while {[llength $pending] > 0} {
-  set net     [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {[dict exists $classes $net]} {
-    continue
-  }
-  set class trunk
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[is_sink $iterm]} {
-      set class leaf
-      continue
-    }
-    set output [[$iterm getInst] getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend pending [$output getNet]
-    }
-  }
-  dict set classes $net $class
-}
+source flow/stages/leaf_clocks.tcl
+set classes [clock_net_classes [clock_ports]]
 
 # ----------------------------------------------------------------------------
 # Wire length per layer
@@ -99,7 +64,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-set report [open $build/clock_layers.txt w]
+set report [open $report_file w]
 puts $report "Clock wire of $level by net class and layer, from $database"
 puts $report ""
 puts $report [format "%-6s %-6s %12s %8s" Class Layer "Length (um)" Share]
@@ -125,15 +90,32 @@ foreach class {trunk leaf} {
 puts $report ""
 puts $report [format "Trunk wire on %s: %.1f%% (at least %.0f%% required)" \
                 [join $trunk_layers " and "] [dict get $shares trunk] $trunk_layer_share]
-puts $report [format "Leaf wire on %s: %.1f%%" [join $trunk_layers " and "] [dict get $shares leaf]]
+set leaf_level [[[ord::get_db_tech] findLayer $leaf_max_layer] getRoutingLevel]
+set leaf_above 0.0
+if {[dict exists $lengths leaf]} {
+  dict for {layer length} [dict get $lengths leaf] {
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $leaf_level} {
+      set leaf_above [expr {$leaf_above + $length}]
+    }
+  }
+}
+puts $report [format "Leaf wire above %s: %.1f um (none allowed)" $leaf_max_layer $leaf_above]
 close $report
 
-set file [open $build/clock_layers.txt]
+set file [open $report_file]
 puts [read $file]
 close $file
 
+set failed 0
 if {[dict get $shares trunk] < $trunk_layer_share} {
   puts "FAIL clock_layers: trunk share below $trunk_layer_share%"
+  set failed 1
+}
+if {$leaf_above > 0} {
+  puts "FAIL clock_layers: leaf wire above $leaf_max_layer"
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
 puts "PASS clock_layers"

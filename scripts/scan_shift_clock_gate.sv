@@ -1,9 +1,12 @@
 // ----------------------------------------------------------------------------
 // scan_shift_clock_gate.sv
-// Model of the kit's clock gate for the shift test
+// Model of the kit's clock gates for the shift test
 // ----------------------------------------------------------------------------
 
-module ICGx1_ASAP7_75t_R (
+// The kit's Liberty gives its clock gates a state table and no function, so
+// the simulation script wraps this model once for every clock gate master
+// in the netlists.
+module scan_shift_clock_gate (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,

@@ -72,6 +72,6 @@ signoff:
 	-flow/yellowfin_gemv/close_route.sh || touch $(SIGNOFF_MARKS)/top-flow
 	-signoff run signoff/yellowfin_gemv.toml -j $(SIGNOFF_JOBS) --out build/signoff/yellowfin_gemv-full \
 	  || touch $(SIGNOFF_MARKS)/top-signoff
-	-$(MAKE) -k checks model-test scan-shift || touch $(SIGNOFF_MARKS)/checks
+	-$(MAKE) -k checks model-test scan-shift scan-shift-top || touch $(SIGNOFF_MARKS)/checks
 	@if [ -n "$$(ls $(SIGNOFF_MARKS))" ]; then echo "signoff: failed: $$(ls $(SIGNOFF_MARKS) | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: every level and check passed"

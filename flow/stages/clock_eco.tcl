@@ -54,6 +54,30 @@ if {$violation_count > 0 && [llength $violators] == 0} {
 }
 puts "Slew violators: [llength $violators]"
 
+# Register clock pins against the grade's clock limit at SS, the slower
+# corner of this session, which the checker's report leaves out. Those over
+# it are the second slew round's misses: this stage does not repair them.
+set clock_transition_limit 50
+set clock_pins [all_registers -clock_pins]
+if {[llength $clock_pins] == 0} {
+  error "no register clock pin found"
+}
+set worst 0
+set worst_pin ""
+set over 0
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $clock_transition_limit} {
+    incr over
+  }
+}
+puts [format "Clock pins at SS: %d, worst slew %.1f ps (%s), over %d ps: %d" \
+        [llength $clock_pins] $worst $worst_pin $clock_transition_limit $over]
+
 proc clock_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -143,6 +167,9 @@ dict for {name net} $touched {
 }
 puts "Buffers moved: [llength $moves], nets to route again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
+
+source flow/stages/leaf_clocks.tcl
+lower_leaf_clock_guides
 
 detailed_route \
   -output_drc $build/logs/clock_eco_violations.rpt \

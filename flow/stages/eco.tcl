@@ -121,6 +121,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 100
 
+source flow/stages/leaf_clocks.tcl
+lower_leaf_clock_guides
+
 # ----------------------------------------------------------------------------
 # Fill and route
 # ----------------------------------------------------------------------------

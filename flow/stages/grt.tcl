@@ -19,8 +19,8 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Leaf clock nets take the signal layers, and every other clock net the
-# trunk layers.
+# Trunk clock nets take the trunk layers. Leaf clock nets take the signal
+# layers, and their guides are moved to the leaf layers after the repair.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -52,6 +52,9 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 global_route -end_incremental
 
+source flow/stages/leaf_clocks.tcl
+lower_leaf_clock_guides
+
 estimate_parasitics -global_routing
 foreach corner $corners {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
@@ -61,15 +64,29 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair leaves clock nets alone, and the grade's clock limit is not applied
-# to register clock pins in this session, so their worst slews are printed.
+# Repair leaves clock nets alone, and the checker does not hold register
+# clock pins to the grade's clock limit, so they are judged here against it
+# at SS, the slower corner of this session. The slew stages repair them on
+# the extracted parasitics.
+set clock_transition_limit 50
 set clock_pin_slews {}
-foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
-  lappend clock_pin_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+set clock_pins_over 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  lappend clock_pin_slews [list $slew [get_full_name $pin]]
+  if {$slew > $clock_transition_limit} {
+    incr clock_pins_over
+  }
 }
-foreach entry [lrange [lsort -real -decreasing -index 0 $clock_pin_slews] 0 4] {
+if {[llength $clock_pin_slews] == 0} {
+  error "no register clock pin found"
+}
+set clock_pin_slews [lsort -real -decreasing -index 0 $clock_pin_slews]
+foreach entry [lrange $clock_pin_slews 0 4] {
   puts [format "Clock-pin slew %6.1f ps  %s" {*}$entry]
 }
+puts [format "Clock pins at SS: %d, worst slew %.1f ps, over %d ps: %d" \
+        [llength $clock_pin_slews] [lindex $clock_pin_slews 0 0] $clock_transition_limit $clock_pins_over]
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -59,18 +59,29 @@ proc report_violators {} {
 }
 
 # Data pins against the SDC's limit at the worst corner, SS (a report of one
-# scene alone came out empty in this version), and the clock pins that the clock
-# slew stage (flow/stages/clock_slew.tcl) found over the clock limit at TT,
-# the corner at which the specification judges clock slew. The TT list is
-# read once: a pin of it that the stage fixes is judged after extraction.
+# scene alone came out empty in this version), and register clock pins over
+# the clock limit at SS. The clock slew stage (flow/stages/clock_slew.tcl)
+# lists those first, and after each sizing pass they are judged again here,
+# where the slower of the two corners gives each pin's slew.
+set clock_transition_limit 50
 set clock_list $build/${source}_clock_slew.txt
 if {![file readable $clock_list]} {
   error "missing $clock_list: the clock slew stage runs first"
 }
 set file [open $clock_list]
-set clock_pins [split [string trim [read $file]] "\n"]
+set clock_pins_left [split [string trim [read $file]] "\n"]
 close $file
-set clock_pins_left $clock_pins
+
+proc clock_violators {} {
+  global clock_transition_limit
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_transition_limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
 
 proc slew_violators {} {
   global clock_pins_left
@@ -154,7 +165,8 @@ proc stronger {master} {
 report_worst_slack -max
 report_worst_slack -min
 set violators [slew_violators]
-puts "Slew violators before: [llength $violators]"
+puts "Slew violators before: [llength $violators], of them register clock pins over\
+      $clock_transition_limit ps at SS: [llength $clock_pins_left]"
 if {[llength $violators] == 0} {
   puts "Nothing to fix"
   write_db $build/$target.odb
@@ -194,9 +206,10 @@ for {set pass 0} {$pass < 4 && [llength $violators] > 0} {incr pass} {
     puts "Resized $name $master -> $next"
     incr changed
   }
-  set clock_pins_left {}
+  set clock_pins_left [clock_violators]
   set violators [slew_violators]
-  puts "Pass $pass: $changed drivers resized, [llength $violators] slew violators left"
+  puts "Pass $pass: $changed drivers resized, [llength $violators] slew violators left,\
+        of them register clock pins: [llength $clock_pins_left]"
   if {$changed == 0} {
     break
   }
@@ -279,6 +292,9 @@ dict for {name inst} $touched {
 }
 puts "Cells new or resized: [dict size $touched], nets to route again: $rerouted"
 global_route -end_incremental -allow_congestion
+
+source flow/stages/leaf_clocks.tcl
+lower_leaf_clock_guides
 
 # ----------------------------------------------------------------------------
 # Fill and route

@@ -77,10 +77,39 @@ proc violations {} {
   return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0}]
 }
 
+# Register clock pins over the clock limit at SS
+# The checker does not hold register clock pins to the grade's clock limit,
+# so they are judged here at SS, the slower corner of this session.
+set clock_transition_limit 50
+proc clock_pins_over {} {
+  global clock_transition_limit
+  set pins [all_registers -clock_pins]
+  if {[llength $pins] == 0} {
+    error "no register clock pin found"
+  }
+  set worst 0
+  set worst_pin ""
+  set over {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $clock_transition_limit} {
+      lappend over $pin
+    }
+  }
+  puts [format "Clock pins at SS: %d, worst slew %.1f ps (%s), over %d ps: %d" \
+          [llength $pins] $worst $worst_pin $clock_transition_limit [llength $over]]
+  return $over
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-if {![violations]} {
+set clock_over [clock_pins_over]
+if {![violations] && [llength $clock_over] == 0} {
   puts "Nothing to fix"
   write_db $build/eco.odb
   exit
@@ -246,6 +275,44 @@ foreach corner $corners {
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock drivers one size up
+# Repair leaves clock nets alone, so each clock buffer that drives a register
+# clock pin over the limit takes the next size of this list, until the pins
+# pass or the buffers reach the largest. A resized buffer counts as touched
+# below, so that its nets are routed again, and the timing repair sees its
+# new delay.
+set clock_buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+for {set pass 0} {$pass < 3 && [llength $clock_over] > 0} {incr pass} {
+  set drivers [dict create]
+  foreach pin $clock_over {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size flavour]} {
+      puts "Clock driver $name ($master) left as it is: not a buffer"
+      continue
+    }
+    set index [lsearch -exact $clock_buffer_sizes $size]
+    if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
+      puts "Clock driver $name ($master) left as it is: no larger size in the list"
+      continue
+    }
+    set next [lindex $clock_buffer_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
+    replace_cell $name $next
+    puts "Clock driver $name $master -> $next"
+    incr resized
+  }
+  set clock_over [clock_pins_over]
+  if {$resized == 0} {
+    break
+  }
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swaps, gate clones and buffer removal disconnect pins from their nets
 # without regard to the held nets: the first repair with the nets across a
@@ -376,6 +443,9 @@ if {[llength $unguided] > 0} {
     error "[llength $unguided] nets have neither wire nor guide: [net_names $unguided]"
   }
 }
+
+source flow/stages/leaf_clocks.tcl
+lower_leaf_clock_guides
 
 # ----------------------------------------------------------------------------
 # Fill and route

@@ -98,6 +98,9 @@ if {[llength [unrouted_nets $block 1]] > 0} {
   }
 }
 
+source flow/stages/leaf_clocks.tcl
+lower_leaf_clock_guides
+
 # Detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer

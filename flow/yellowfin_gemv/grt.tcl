@@ -25,8 +25,8 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Leaf clock nets take the signal layers, and every other clock net the
-# trunk layers.
+# Trunk clock nets take the trunk layers. Leaf clock nets take the signal
+# layers, and their guides are moved to the leaf layers after the route.
 source flow/yellowfin_gemv/grt_capacity.tcl
 
 # M6 over the SRAMs is planned with less capacity than the detailed route
@@ -42,6 +42,9 @@ global_route {*}$grt_timing_args \
   -congestion_report_file $build/logs/congestion.rpt \
   -allow_congestion \
   -verbose
+
+source flow/stages/leaf_clocks.tcl
+lower_leaf_clock_guides
 
 # ----------------------------------------------------------------------------
 # Routed estimates

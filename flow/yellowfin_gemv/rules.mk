@@ -98,7 +98,7 @@ TOP_READER := flow/yellowfin_gemv/constraints.tcl
 # stage script, input, output, further inputs, partition views if not the early ones
 define top_stage
 $(TOP_BUILD)/$(3).key: $(TOP_BUILD)/$(2) FORCE
-	@$(TOP_KEY) $$@ $(TOP_BUILD)/$(2) flow/stages/kit.tcl $(1) \
+	@$(TOP_KEY) $$@ $(TOP_BUILD)/$(2) flow/stages/kit.tcl flow/stages/leaf_clocks.tcl $(1) \
 	  flow/yellowfin_gemv/settings.tcl $(call top_view_files,$(or $(5),$(TOP_VIEWS))) $(4)
 
 $(TOP_BUILD)/$(3): $(TOP_BUILD)/$(3).key
@@ -141,7 +141,7 @@ $(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/
 # (top run record 23).
 TOP_ECO_ROUTE_SCRIPT := flow/yellowfin_gemv/eco_route.tcl
 $(TOP_BUILD)/eco_routed.odb.key: $(TOP_BUILD)/eco_repaired.odb FORCE
-	@$(TOP_KEY) $@ $(TOP_BUILD)/eco_repaired.odb flow/stages/kit.tcl $(TOP_ECO_ROUTE_SCRIPT) \
+	@$(TOP_KEY) $@ $(TOP_BUILD)/eco_repaired.odb flow/stages/kit.tcl flow/stages/leaf_clocks.tcl $(TOP_ECO_ROUTE_SCRIPT) \
 	  flow/yellowfin_gemv/settings.tcl $(TOP_VIEW_FILES) $(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/eco_route_iterations.txt \
 	  flow/yellowfin_gemv/eco_route_known_pins.txt
 
@@ -228,7 +228,7 @@ top-views: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.slow.spef
 # ----------------------------------------------------------------------------
 # Clock layers
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/clock_layers.txt: $(TOP_BUILD)/final.odb scripts/clock_layers.tcl
+$(TOP_BUILD)/clock_layers.txt: $(TOP_BUILD)/final.odb scripts/clock_layers.tcl flow/stages/leaf_clocks.tcl
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/clock_layers.log scripts/clock_layers.tcl
 
 top-clock-layers: $(TOP_BUILD)/clock_layers.txt

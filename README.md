@@ -172,6 +172,7 @@ on a pin without access point; `TOP_FINAL_SOURCE=eco_routed` then takes it, and
 unfinished route). `TOP_ECO_ROUTE_ITERATIONS` sets the last iteration of both routes,
 15 unless given; `TOP_FINAL_SOURCE=eco_violations` takes the ECO's own database when its
 route ends with violations.
+`make scan-shift-top` shifts all 32 scan chains through the final netlists of both levels.
 `make checks` (the project's own target checks), `make bench` (the sign-off bench
 groups alone) and `make signoff` (every level from the sources, the command and the
 checks). Its top runs `flow/yellowfin_gemv/close_route.sh`, which chains the top's
