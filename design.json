@@ -47,7 +47,7 @@
       "+test=bits2",
       "+test=forwarding,word_collision",
       "+test=rotation",
-      "+test=ingress_reset,ingress_reset_queue,ingress_reset_cut",
+      "+test=ingress_reset,ingress_reset_queue,ingress_reset_cut,ingress_reset_edge",
       "+test=core_reset,short_reset",
       "+test=stalls +seed=1",
       "+test=errors,busy_outstanding",

@@ -125,16 +125,15 @@ exact, and the allowance of one more edge for a pin change within a setup time i
 not used.
 
 Until a reset takes effect, each source keeps offering the beat that it holds and
-the rest of its stream, and the beats taken at those edges are discarded with the
-traffic before the reset. A result beat that leaves at such an edge is still
+the rest of its stream. In a core reset the beats taken at those edges are discarded
+with the traffic before the reset. A result beat that leaves at such an edge is still
 compared with the model. At the first edge at which its domain is in reset, a source
 drops its old stream and offers the first beat of its new one, which then waits at
 the port through the release. No source counts edges from a pin's rise. An ingress
-reset alone keeps every vector whose last beat was taken before the reset took
-effect and drops a vector that was still incomplete. The bench does not model a
-beat taken at the last edge before such a reset takes effect, so a test must not
-let the reset take the last beat of a vector or a dropped beat in its last cycles,
-and the bench fails a test that does.
+reset alone keeps the beats taken at the last edge before it takes effect, as at any
+other edge. A vector whose last beat is taken there is handed to the weight sources
+and the result check, and a beat that the checks drop there is expected to set
+``status_error``. A vector that is still incomplete after that edge is dropped.
 
 2.3 Test lists
 --------------
@@ -149,10 +148,10 @@ only when every test has passed, and with ``BENCH FAIL`` otherwise.
 3. Runs
 =======
 
-The sign-off command allows twelve runs, which carry the seventeen tests listed below
+The sign-off command allows twelve runs, which carry the eighteen tests listed below
 with the design-review finding that each covers. Four runs hold several tests each:
 ``+test=forwarding,word_collision``,
-``+test=ingress_reset,ingress_reset_queue,ingress_reset_cut``,
+``+test=ingress_reset,ingress_reset_queue,ingress_reset_cut,ingress_reset_edge``,
 ``+test=core_reset,short_reset`` and ``+test=errors,busy_outstanding``.
 
 =========================  =================================================  ========================
@@ -213,6 +212,22 @@ Test                       Stimulus and check                                 De
                            layer and twice while the cut vector loads. The
                            cut vector is dropped, and every complete vector
                            before and after it runs and is checked.
+``ingress_reset_edge``     Ingress reset pulses of 0.3 to 150 ns whose pin    (none)
+                           falls 0.16 to 1.09 ns after an ingress edge, so
+                           that the last edge that can complete a transfer
+                           takes the last activation beat of a vector, four
+                           times while it loads and four times behind a
+                           layer held on port 0. The vector's layer must
+                           run after the held one and before the layer
+                           whose configuration is offered at the first edge
+                           in reset, where it must not be taken. Then four
+                           beats that the checks drop, taken at that last
+                           edge (M of 12, an activation beat past a vector,
+                           a configuration inside a vector, b of 4 during a
+                           held layer), must each set ``status_error``.
+                           Twice a vector's last beat is offered first at
+                           the first edge in reset, and must wait and then
+                           be dropped as a stray beat.
 ``core_reset``             Core reset of 30 cycles while weights stream,      Core reset reaches the
                            three of 2 cycles in 2-bit layers, each one        ingress side late
                            cycle later in the weight stream, 0.3 ns while
@@ -313,6 +328,12 @@ full, is caught by the stepped result stalls of ``stalls``. Copies of the merger
 which entry 0, 3 or 6 alone ignores ``full`` each fail ``stalls`` and pass every other
 run. Before the stepped stalls all three passed every run, because the one long stall
 fills the FIFO at a single position of the write pointer. The copies are not kept.
+
+On the RTL of commit ``82006e9`` the twelve runs with ``ingress_reset_edge`` passed
+in the sign-off command. Two copies of the ingress unit each fail
+``ingress_reset_edge`` and pass every other run: one that does not write a beat taken
+at the last edge before an ingress reset, and one in which a beat dropped at that
+edge does not set ``status_error``. The copies are not kept.
 
 The ``status_busy`` checks are off from the ingress reset that drops a vector in
 ``ingress_reset`` until the layer sent again has been returned, so the fall of

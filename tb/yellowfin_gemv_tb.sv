@@ -252,12 +252,21 @@ module yellowfin_gemv_tb;
   // reset takes effect, and first beats to offer once it has
   logic [256:0] old_ingress_beats [$];
   int           old_ingress_kinds [$];
+  gemv_layer    old_ingress_layers [$];
+  bit           old_ingress_prequeued [$];
   gemv_layer    old_weight_queue [4][$];
   int           old_weight_index [4]  = '{0, 0, 0, 0};
   bit           ingress_offer_due     = 1'b0;
   bit           weight_offer_due [4]  = '{1'b0, 1'b0, 1'b0, 1'b0};
   int           old_beats             = 0;
   int           old_results           = 0;
+
+  // ingress beats at the last edge before an ingress reset alone, and the
+  // offer at the first edge in reset
+  int           kept_beats            = 0;
+  bit           edge_taken            = 1'b0;
+  bit           reset_edge_offered    = 1'b0;
+  bit           reset_edge_taken      = 1'b0;
 
   // ==========================================================================
   // Reporting
@@ -275,6 +284,10 @@ module yellowfin_gemv_tb;
     if (old_beats != 0 || old_results != 0) begin
       $display("%s: %0d beats taken and %0d result beats returned before a reset took effect",
                test_name, old_beats, old_results);
+    end
+    if (kept_beats != 0) begin
+      $display("%s: %0d ingress beats taken at the last edge before an ingress reset and kept",
+               test_name, kept_beats);
     end
     if (errors == 0) begin
       $display("TEST %s PASS: %0d layers, %0d result beats checked", test_name, layers_checked,
@@ -359,16 +372,21 @@ module yellowfin_gemv_tb;
     core_rst_n = level;
   endfunction
 
+  // A vector left open by an ingress reset alone is closed at the last edge
+  // that can complete a transfer, because a beat taken there still counts.
   function automatic void set_ingress_reset(input bit level);
     if (!level && ingress_rst_n) begin
+      edge_taken         = 1'b0;
+      reset_edge_offered = 1'b0;
+      reset_edge_taken   = 1'b0;
       if (core_held_n) begin
         keep_ingress_stream();
         ingress_alone = core_rst_n && core_reset_until < core_cycle + 1;
         ingress_input_fell();
       end else begin
         drop_ingress_stream();
+        vector_open = 1'b0;
       end
-      vector_open = 1'b0;
     end else if (level && !ingress_rst_n && core_held_n) begin
       ingress_input_rose();
     end
@@ -433,8 +451,10 @@ module yellowfin_gemv_tb;
       drop_ingress_stream();
       return;
     end
-    old_ingress_beats = ingress_beats;
-    old_ingress_kinds = ingress_kinds;
+    old_ingress_beats     = ingress_beats;
+    old_ingress_kinds     = ingress_kinds;
+    old_ingress_layers    = ingress_layers;
+    old_ingress_prequeued = ingress_prequeued;
     drop_ingress_stream();
   endfunction
 
@@ -466,8 +486,11 @@ module yellowfin_gemv_tb;
   // first beat is offered at the first edge at which the domain is in reset
   function automatic void restart_ingress();
     ingress_old_until = ingress_cycle;
+    vector_open       = 1'b0;
     old_ingress_beats.delete();
     old_ingress_kinds.delete();
+    old_ingress_layers.delete();
+    old_ingress_prequeued.delete();
     if (ingress_beats.size() != 0 &&
         (ingress_offer_due || (!ingress_hold && !ingress_random.chance(ingress_gap)))) begin
       ingress_valid  <= 1'b1;
@@ -584,11 +607,36 @@ module yellowfin_gemv_tb;
   // Ingress source
   // ==========================================================================
 
-  // Until a reset takes effect, the source keeps offering its old stream, and
-  // the beats then taken are discarded with the rest of that traffic. An
-  // ingress reset alone drops only what the core has not read, so an old beat
-  // that ends a vector or is dropped by the checks would leave the outcome
-  // open, and a test must not reset there.
+  function automatic void take_ingress_beat(input int kind, input gemv_layer layer,
+                                            input bit prequeued);
+    last_progress = core_cycle;
+    beats_accepted++;
+    case (kind)
+      BEAT_CONFIG: begin
+        vector_open = 1'b1;
+      end
+      BEAT_LAST: begin
+        vector_open = 1'b0;
+        result_queue.push_back(layer);
+        if (!prequeued) begin
+          queue_weights(layer);
+        end
+      end
+      BEAT_DROPPED: begin
+        if (!error_expected) begin
+          error_due = $realtime + 8.5 * core_period_ns;
+        end
+        error_expected = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Until a reset takes effect, the source keeps offering its old stream. An
+  // ingress reset alone keeps the beats then taken, which complete a vector
+  // or are dropped as at any other edge. In a core reset they are discarded
+  // with the rest of that traffic.
   always @(posedge ingress_clk) begin
     automatic bit old = ingress_cycle + 1 <= ingress_old_until;
 
@@ -596,37 +644,23 @@ module yellowfin_gemv_tb;
       if (ingress_in_reset()) begin
         fail("ingress beat accepted while the ingress domain is in reset");
       end
-      if (old) begin
-        old_beats++;
-        if (ingress_alone && old_ingress_kinds.size() != 0 &&
-            old_ingress_kinds[0] inside {BEAT_LAST, BEAT_DROPPED}) begin
-          fail("ingress reset landed on a beat whose outcome the test cannot know");
+      if (old && old_ingress_kinds.size() == 0) begin
+        fail("ingress port accepted a beat that was not offered");
+      end else if (old) begin
+        if (ingress_alone) begin
+          kept_beats++;
+          edge_taken = 1'b1;
+          take_ingress_beat(old_ingress_kinds[0], old_ingress_layers[0],
+                            old_ingress_prequeued[0]);
+        end else begin
+          old_beats++;
         end
         void'(old_ingress_beats.pop_front());
         void'(old_ingress_kinds.pop_front());
+        void'(old_ingress_layers.pop_front());
+        void'(old_ingress_prequeued.pop_front());
       end else begin
-        last_progress = core_cycle;
-        beats_accepted++;
-        case (ingress_kinds[0])
-          BEAT_CONFIG: begin
-            vector_open = 1'b1;
-          end
-          BEAT_LAST: begin
-            vector_open = 1'b0;
-            result_queue.push_back(ingress_layers[0]);
-            if (!ingress_prequeued[0]) begin
-              queue_weights(ingress_layers[0]);
-            end
-          end
-          BEAT_DROPPED: begin
-            if (!error_expected) begin
-              error_due = $realtime + 8.5 * core_period_ns;
-            end
-            error_expected = 1'b1;
-          end
-          default: begin
-          end
-        endcase
+        take_ingress_beat(ingress_kinds[0], ingress_layers[0], ingress_prequeued[0]);
         void'(ingress_beats.pop_front());
         void'(ingress_kinds.pop_front());
         void'(ingress_layers.pop_front());
@@ -939,7 +973,12 @@ module yellowfin_gemv_tb;
     if (ingress_in_reset() && ingress_ready) begin
       fail("ingress_ready while the ingress domain is in reset");
     end
-    if (ingress_ready_due >= 0 && ingress_ready) begin
+    if (ingress_cycle + 1 == ingress_reset_from) begin
+      reset_edge_offered = ingress_valid;
+      reset_edge_taken   = ingress_valid && ingress_ready;
+    end
+    // Ready at an edge before the reset takes effect does not count.
+    if (ingress_ready_due >= 0 && ingress_ready && ingress_cycle + 1 > ingress_reset_until) begin
       ingress_ready_due = -1;
     end else if (ingress_ready_due >= 0 && ingress_cycle + 1 >= ingress_ready_due) begin
       fail($sformatf("ingress_ready not back within %0d ingress cycles of the release",
@@ -1452,6 +1491,264 @@ module yellowfin_gemv_tb;
     end
   endtask
 
+  // The configuration and every activation beat of a vector but the last
+  task automatic send_vector_head(input gemv_layer layer);
+    layer.compute();
+    send_partial_vector(layer, layer.activation_beats() - 1);
+  endtask
+
+  task automatic wait_ingress_ready(input string what);
+    longint deadline;
+
+    deadline = ingress_cycle + 100;
+    while (ingress_ready !== 1'b1 && ingress_cycle < deadline) begin
+      @(negedge ingress_clk);
+    end
+    if (ingress_ready !== 1'b1) begin
+      fail($sformatf("%s: ingress_ready not high before the case", what));
+    end
+  endtask
+
+  // Returns between two ingress edges. A beat pushed then is offered from the
+  // next edge, and the pin is to fall at fall_at, the given phase after that
+  // edge, so that the beat is taken at the last edge that can complete a
+  // transfer. Both ends of the pulse are clear of every rising edge.
+  task automatic wait_edge_point(input real phase, input real width_ns, input string what,
+                                 output realtime fall_at);
+    longint deadline;
+
+    deadline = ingress_cycle + 200;
+    forever begin
+      @(negedge ingress_clk);
+      fall_at = last_ingress_edge + INGRESS_PERIOD_NS + phase;
+      if (edge_distance(fall_at) >= QUIET_NS && edge_distance(fall_at + width_ns) >= QUIET_NS) begin
+        break;
+      end
+      if (ingress_cycle > deadline) begin
+        fail($sformatf("%s: no pulse of %0.2f ns at phase %0.2f ns clear of every edge", what,
+                       width_ns, phase));
+        break;
+      end
+    end
+  endtask
+
+  // What the port did at the last edge that can complete a transfer and at
+  // the first edge in reset, at which the source offers its next beat
+  task automatic check_reset_edges(input string what, input bit taken_expected);
+    while (ingress_cycle < ingress_reset_from) begin
+      @(negedge ingress_clk);
+    end
+    if (edge_taken && !taken_expected) begin
+      fail($sformatf("%s: beat taken at the last edge before the ingress reset", what));
+    end
+    if (!edge_taken && taken_expected) begin
+      fail($sformatf("%s: no beat taken at the last edge before the ingress reset", what));
+    end
+    if (!reset_edge_offered) begin
+      fail($sformatf("%s: no beat offered at the first edge in reset", what));
+    end
+    if (reset_edge_taken) begin
+      fail($sformatf("%s: beat taken at the first edge in reset", what));
+    end
+  endtask
+
+  function automatic string edge_outcome(input real width, input real core_phase,
+                                         input real ingress_phase);
+    return $sformatf("%0.2f ns falling %0.2f and %0.2f ns after an ingress and a core edge",
+                     width, ingress_phase, core_phase);
+  endfunction
+
+  // An ingress reset that takes effect right after the last activation beat
+  // of vector V. V is kept and runs after layer A, held on port 0 at odd
+  // cases, and before layer C, which is offered at the first edge in reset.
+  task automatic test_ingress_reset_edge();
+    real          phases [8] = '{0.16, 0.29, 0.43, 0.56, 0.69, 0.82, 0.96, 1.09};
+    real          widths [8];
+    real          bad_phases [4] = '{0.22, 0.61, 1.02, 0.40};
+    real          bad_widths [4];
+    real          late_phases [2] = '{0.35, 0.88};
+    real          late_widths [2];
+    bit           held;
+    int           taken;
+    int           first_layer;
+    int           expected;
+    longint       deadline;
+    realtime      fall_at;
+    real          core_phase;
+    real          ingress_phase;
+    gemv_layer    kept;
+    gemv_layer    cut;
+    logic [255:0] bad;
+    string        label;
+    string        what;
+
+    widths      = '{0.3, 1.6, 3.0 * core_period_ns, 5.0 * INGRESS_PERIOD_NS,
+                    40.0 * INGRESS_PERIOD_NS, 10.0 * INGRESS_PERIOD_NS, 150.0, 0.9};
+    bad_widths  = '{1.6, 0.3, 5.0 * INGRESS_PERIOD_NS, 20.0 * INGRESS_PERIOD_NS};
+    late_widths = '{1.6, 10.0 * INGRESS_PERIOD_NS};
+
+    // last activation beat at the last edge
+    for (int i = 0; i < 8; i++) begin
+      held   = i % 2 == 1;
+      label  = $sformatf("edge case %0d", i);
+      first_layer = layers_checked;
+
+      if (held) begin
+        weight_stall[0] = 100;
+        taken = port_beats[1];
+        send_layer(random_layer(64, 512, 3));
+        deadline = core_cycle + 2000;
+        while (port_beats[1] == taken && core_cycle < deadline) begin
+          @(negedge core_clk);
+        end
+      end
+      kept = random_layer(8 + 8 * (i % 3), held ? 128 : 64 + 64 * (i % 4), 2 + (i / 2) % 2);
+      send_vector_head(kept);
+      wait_ingress_drained(label);
+      if (held && (weight_queue[0].size() == 0 || weight_index[0] != 0)) begin
+        fail($sformatf("%s: layer A is not running with port 0 held", label));
+      end
+
+      wait_edge_point(phases[i], widths[i], label, fall_at);
+      push_beat(1'b0, kept.activation_beat(kept.activation_beats() - 1), BEAT_LAST, kept, 1'b0);
+      #(fall_at - $realtime);
+      core_phase    = $realtime - last_core_edge;
+      ingress_phase = $realtime - last_ingress_edge;
+      set_ingress_reset(1'b0);
+      send_layer(random_layer(16, 128, 3));
+      #(widths[i]);
+      set_ingress_reset(1'b1);
+      wait_ingress_ready_after_release();
+      check_reset_edges(label, 1'b1);
+      if (held) begin
+        wait_vector_started();
+        weight_stall[0] = 0;
+      end
+
+      wait_done_within(4000, label);
+      expected = held ? 3 : 2;
+      if (layers_checked - first_layer != expected) begin
+        fail($sformatf("%s: %0d layers returned, expected %0d", label, layers_checked - first_layer,
+                       expected));
+      end
+      what = held ? "behind a held layer" : "while loading";
+      $display("ingress_reset_edge case %0d: %s, %s kept %s, %0d layers checked", i,
+               edge_outcome(widths[i], core_phase, ingress_phase), kept.name, what,
+               layers_checked);
+    end
+
+    // A beat that the checks drop, at the last edge. Each case starts from a
+    // core reset, so that status_error is low.
+    for (int i = 0; i < 4; i++) begin
+      label  = $sformatf("dropped case %0d", i);
+      first_layer = layers_checked;
+      pulse_core_reset(4 * core_period_ns);
+      wait_ingress_ready(label);
+      if (status_error) begin
+        fail($sformatf("%s: status_error high before the case", label));
+      end
+
+      kept = random_layer(8, 64, 3);
+      bad  = kept.config_beat();
+      case (i)
+        0: begin
+          what = "configuration with M of 12";
+          bad[32 +: 16] = 16'd12;
+        end
+        1: begin
+          what = "activation beat past a complete vector";
+          send_layer(kept);
+          bad = kept.activation_beat(0);
+        end
+        2: begin
+          what = "configuration inside a vector, which the reset then drops";
+          cut = random_layer(32, 256, 3);
+          send_vector_head(cut);
+          busy_checks = 1'b0;
+        end
+        default: begin
+          what = "configuration with b of 4 while a layer is held";
+          bad[64 +: 8]    = 8'd4;
+          weight_stall[0] = 100;
+          taken = port_beats[1];
+          send_layer(random_layer(64, 512, 3));
+          deadline = core_cycle + 2000;
+          while (port_beats[1] == taken && core_cycle < deadline) begin
+            @(negedge core_clk);
+          end
+        end
+      endcase
+      wait_ingress_drained(label);
+
+      wait_edge_point(bad_phases[i], bad_widths[i], label, fall_at);
+      push_beat(i != 1, bad, BEAT_DROPPED, null, 1'b0);
+      #(fall_at - $realtime);
+      core_phase    = $realtime - last_core_edge;
+      ingress_phase = $realtime - last_ingress_edge;
+      set_ingress_reset(1'b0);
+      send_layer(random_layer(16, 128, 2));
+      #(bad_widths[i]);
+      set_ingress_reset(1'b1);
+      wait_ingress_ready_after_release();
+      check_reset_edges(label, 1'b1);
+      if (i == 3) begin
+        wait_vector_started();
+        weight_stall[0] = 0;
+      end
+
+      wait_done_within(4000, label);
+      busy_checks = 1'b1;
+      if (!status_error) begin
+        fail($sformatf("%s: status_error not set by the %s", label, what));
+      end
+      expected = (i == 0 || i == 2) ? 1 : 2;
+      if (layers_checked - first_layer != expected) begin
+        fail($sformatf("%s: %0d layers returned, expected %0d", label, layers_checked - first_layer,
+                       expected));
+      end
+      $display("ingress_reset_edge dropped case %0d: %s, %s, status_error %b", i,
+               edge_outcome(bad_widths[i], core_phase, ingress_phase), what, status_error);
+    end
+
+    // The last activation beat offered one edge late, at the first edge in
+    // reset. It waits through the reset and is then a stray beat, so the
+    // vector never runs.
+    for (int i = 0; i < 2; i++) begin
+      label  = $sformatf("late case %0d", i);
+      first_layer = layers_checked;
+      pulse_core_reset(4 * core_period_ns);
+      wait_ingress_ready(label);
+
+      cut = random_layer(16, 128, 3);
+      send_vector_head(cut);
+      wait_ingress_drained(label);
+
+      wait_edge_point(late_phases[i], late_widths[i], label, fall_at);
+      #(fall_at - $realtime);
+      core_phase    = $realtime - last_core_edge;
+      ingress_phase = $realtime - last_ingress_edge;
+      set_ingress_reset(1'b0);
+      busy_checks = 1'b0;
+      push_beat(1'b0, cut.activation_beat(cut.activation_beats() - 1), BEAT_DROPPED, null, 1'b0);
+      send_layer(random_layer(8, 64, 3));
+      #(late_widths[i]);
+      set_ingress_reset(1'b1);
+      wait_ingress_ready_after_release();
+      check_reset_edges(label, 1'b0);
+
+      wait_done_within(4000, label);
+      busy_checks = 1'b1;
+      if (!status_error) begin
+        fail($sformatf("%s: the late beat was not dropped as a stray beat", label));
+      end
+      if (layers_checked - first_layer != 1) begin
+        fail($sformatf("%s: %0d layers returned, expected 1", label, layers_checked - first_layer));
+      end
+      $display("ingress_reset_edge late case %0d: %s, %s dropped", i,
+               edge_outcome(late_widths[i], core_phase, ingress_phase), cut.name);
+    end
+  endtask
+
   // Results held while one-beat layers pile up behind the result port.
   // status_busy must stay high from the first cycle with a weight port ready
   // until the last result beat is taken.
@@ -1891,6 +2188,7 @@ module yellowfin_gemv_tb;
     beats_checked  = 0;
     old_beats      = 0;
     old_results    = 0;
+    kept_beats     = 0;
     ingress_gap    = 0;
     result_stall   = 0;
     ingress_hold   = 1'b0;
@@ -1924,6 +2222,7 @@ module yellowfin_gemv_tb;
       "ingress_reset":       test_ingress_reset();
       "ingress_reset_queue": test_ingress_reset_queue();
       "ingress_reset_cut":   test_ingress_reset_cut();
+      "ingress_reset_edge":  test_ingress_reset_edge();
       "busy_outstanding":    test_busy_outstanding();
       "core_reset":          test_core_reset();
       "stalls":              test_stalls();
