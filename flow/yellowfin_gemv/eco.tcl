@@ -313,6 +313,10 @@ for {set pass 0} {$pass < 3 && [llength $clock_over] > 0} {incr pass} {
   }
 }
 
+# The result register's clock two buffers later (see the file sourced here)
+source flow/yellowfin_gemv/result_clock.tcl
+delay_result_clock $register_delay_buffer 2
+
 repair_design -slew_margin 20 -cap_margin 20
 # Pin swaps, gate clones and buffer removal disconnect pins from their nets
 # without regard to the held nets: the first repair with the nets across a
