@@ -418,6 +418,31 @@ foreach inst $touched_insts {
 foreach net $changed_nets {
   dict set reroute [$net getName] $net
 }
+# The nets of cells with a pin on which an earlier ECO route stopped for
+# want of an access point (eco_route_known_pins.txt) are routed again too
+set known_file [open flow/yellowfin_gemv/eco_route_known_pins.txt]
+set known 0
+foreach line [split [read $known_file] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string index $pin 0] eq "#"} {
+    continue
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "Known pin without access point left out, no such cell: $pin"
+    continue
+  }
+  incr known
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+close $known_file
+puts "Cells with a known pin without access point: $known"
+
 set destroyed 0
 foreach net [dict values $reroute] {
   if {[$net getWire] ne "NULL"} {

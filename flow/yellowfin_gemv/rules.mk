@@ -129,7 +129,7 @@ $(TOP_BUILD)/eco_route_iterations.txt: FORCE
 	@echo $(TOP_ECO_ROUTE_ITERATIONS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,$(TOP_ECO_SOURCE).odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl flow/yellowfin_gemv/planning_blockages.tcl flow/yellowfin_gemv/result_clock.tcl $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/eco_route_iterations.txt,$(TOP_FINAL_VIEWS)))
+$(eval $(call top_stage,flow/yellowfin_gemv/eco.tcl,$(TOP_ECO_SOURCE).odb,eco.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER) flow/yellowfin_gemv/grt_capacity.tcl flow/yellowfin_gemv/planning_blockages.tcl flow/yellowfin_gemv/result_clock.tcl flow/yellowfin_gemv/eco_route_known_pins.txt $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/eco_route_iterations.txt,$(TOP_FINAL_VIEWS)))
 $(TOP_BUILD)/eco.odb.key: $(TOP_BUILD)/$(TOP_ECO_SOURCE).slow.spef $(TOP_BUILD)/eco_route_iterations.txt
 
 # A restart of the ECO's route from the database that the ECO writes before
