@@ -93,7 +93,13 @@ proc driver_of {pin_name} {
   global block
   set iterm [$block findITerm $pin_name]
   if {$iterm eq "NULL"} {
-    # The database keeps the bus brackets of a register's name escaped
+    # The database keeps the brackets of an instance's name escaped, and a
+    # macro's bus pin keeps its own brackets plain
+    set slash     [string last / $pin_name]
+    set inst_name [regsub -all {([][])} [string range $pin_name 0 [expr {$slash - 1}]] {\\\1}]
+    set iterm     [$block findITerm $inst_name/[string range $pin_name [expr {$slash + 1}] end]]
+  }
+  if {$iterm eq "NULL"} {
     set iterm [$block findITerm [regsub -all {([][])} $pin_name {\\\1}]]
   }
   if {$iterm eq "NULL"} {
