@@ -72,6 +72,9 @@ rule violations.
 the partition's flow gave run 13's final database and views byte for byte,
 and its sign-off passed; the clock-layer report stopped its handoff target
 at 90.1%, as in run 13.
+(q) run 25's ECO on the partition's clock-tree views, in a folder of its own,
+before the partition's final views existed; its WNS is the repair's own
+estimate (top run record 25, section 3).
 
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Area
@@ -157,4 +160,10 @@ yellowfin_gemv/23 clean route (n)          9f570fa  sign-off      -104.2    -3,2
 yellowfin_gemv/24 ECO repair (o)           3eb8041  ECO           -7.4      --         +10.0    --        --      117,589 um2 die
 yellowfin_gemv/24-held-crossing-nets (o)   cbc840f  sign-off      -29.8     -659       +13.7    --        0       117,589 um2 die
 gemv_partition/clean checkout (p)          c74af8c  sign-off      +7.6      --         5.3      0         0       12,118 um2 core
+gemv_partition/14 leaf layers, SS clock    7eb0004  global route  -2.2      -4         +9.1     0         --      12,118 um2 core
+gemv_partition/14 detailed route           7eb0004  detail route  -12.4     -122       +5.1     --        0       12,118 um2 core
+gemv_partition/14 second ECO round         7eb0004  ECO           +5.7      --         +0.5     --        0       12,118 um2 core
+yellowfin_gemv/25 RTL mend, leaf layers    7eb0004  global route  -43.4     -4,747     +1.6     0         --      117,589 um2 die
+yellowfin_gemv/25 detailed route           7eb0004  detail route  -33.7     -574       -108.5   --        24      117,589 um2 die
+yellowfin_gemv/25 ECO repair (q)           9e269ae  ECO           -21.8     --         +10.0    --        --      117,589 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================

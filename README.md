@@ -9,37 +9,35 @@ five-SRAM activation buffer, sequencer and result merger, and the hardened parti
 `gemv_partition`, placed four times, each with two 64-lane row units and four
 partial-sum SRAMs.
 
-![gemv_partition after detailed routing (run 11 of the partition)](runs/gemv_partition/11-routed.png)
+![gemv_partition after detailed routing (run 14 of the partition)](runs/gemv_partition/14-routed.png)
 
 ![yellowfin_gemv after the route clean-up, no route violation (top run 24)](runs/yellowfin_gemv/24-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) last passed from a clean clone at f3e9be5 (exit 0, 14 minutes). The partition
-is routed with GDS and views, and its full sign-off is SIGNOFF PASS: all groups that
-apply pass, among them gate simulation, equivalence, DRC, LVS, setup (+7.6 ps), hold
-(+5.3 ps), data and clock slew and IR drop (partition runs 12 and 13; run again at 3374fcf and at 0271b4f with the same result, top run records 16 and 21). Its clock
-trunk layer share (90.1%) still misses the 95% target, which the command does not
-measure. The top is not signed off. Its latest full sign-off (top run 24, every group)
-is of its route clean-up's database, on the floorplan of c32080d, placed and given
-its tree by the flow of 5998ff1 (top run 22), routed by the flow of ff54231 (top run
-23), and repaired and routed again by the flow of cbc840f: the ECO holds the nets
-that cross a partition or an SRAM, so that they keep the detailed route's wires
-over the macro, where run 23's ECO had buffered them at both ends and routed the
-middle nets round the partitions' edges on M2 and M3. One ECO route restart with the
-known pins without access point ended at 19 violations, and the clean-up at none.
-Routing, LVS, DRC and hold (+13.7 ps) pass. Setup misses by 29.8 ps (61 endpoints,
-TNS -0.66 ns; run 23: -104.2 ps, 187 endpoints), 43 of them on the result ready's
-fan-out to the result register within its 0.38 ns input budget, an RTL matter; 866
-data pins are over the slew limit (937), 460 of them the south copies' held nets.
-Flat, setup is -48.0 ps, insertion 609.2 ps, skew 113.1 ps and clock transition
-135.1 ps (top run record 24). Every miss is in `signoff/pending`.
-`make signoff` ran from a clean clone at c74af8c: the partition's flow gave its
-recorded final database and views byte for byte and its sign-off passed, and the
-top's placement came out different from run 22's on the same inputs (the
-kernel's address randomization, which the top's stages now turn off); the top had
-reached its ECO route's first restart when this was written, and the run does not fit in one working session
-(clean-checkout sign-off record). The table below gives each target against its
-measured figure and the run behind it; run records are under `runs/`.
+are in, and CI (`make ci`) last passed from a clean clone at 76e3479 (exit 0, 30
+minutes beside two flow runs). The top RTL changed at 45defaa: an ingress reset
+keeps every vector whose last beat was transferred and drops only a vector that
+it cut, and the count of outstanding layers behind `status_busy` holds ten in
+place of wrapping at four (bench tests `ingress_reset_queue`, `ingress_reset_cut`,
+`ingress_reset_edge` and `busy_outstanding`, each seen to fail on the earlier RTL
+or on a mutated copy). Leaf clock nets are now kept to M4 and below at both
+levels and judged by the clock-layer report, register clock pins are judged and
+repaired against 50 ps at SS, and all 32 scan chains are shift-tested through the
+top's and the partition's final netlists in `make signoff` (7eb0004). Both levels
+were therefore laid out again on a new machine (partition run 14, top run 25).
+
+The partition's run 14 sign-off passed every group but one pin of data slew
+(`wdata_in[57]` of an SRAM at 95.4 ps), which its slew stage could not look up;
+the lookup is mended (f44368a) and its slew rounds are running again. Its clock
+pins reach 57.8 ps at SS on four registers behind one long leaf net, and its
+clock wire is 90.0% trunk on M5/M6 with 149.8 um of leaf wire on M5/M6 (partition
+run record 14). The top's run 25 is placed, given its tree and routed under
+`setarch -R`; its ECO, which now gives the result register a later clock of its
+own (9e269ae), ran first on the partition's clock-tree views and is being routed
+again from its repaired database (top run record 25). The latest full sign-off
+of the top is still run 24's (top run record 24), of the RTL before 45defaa.
+Every miss is in `signoff/pending`, and the table below gives each target
+against its measured figure and the run behind it; run records are under `runs/`.
 
 RTL freeze: commit 851483e. Later RTL changes need a reason from a report, a review or
 a failing test. The RTL changed once since, at 19d810b, for findings 13 to 15 of the
@@ -52,7 +50,10 @@ row's pins (top run records 14 and 15); the outline did not change. It changed
 again at 21585e9 and c689214, for the setup misses of top run 17 on the
 partitions' drain returns and on the sequencer's controls to the partitions:
 each group passes one more register at the top, and the result FIFO holds 8
-beats, so that the drain still issues one step per cycle. With the review's changes the partition's outline at 48% utilization
+beats, so that the drain still issues one step per cycle. It changed again at 45defaa for two
+faults that tests written from the interface specification showed: an ingress
+reset put the weight streams out of step with the layers that ran, and
+`status_busy` fell with four or eight layers outstanding. With the review's changes the partition's outline at 48% utilization
 grew from 187.002 x 65.610 um to 189.162 x 66.960 um, and the die from
 394.092 x 246.240 um to 399.222 x 249.480 um (99,598 um2, 1.600:1; top run 06). The
 taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
@@ -72,8 +73,9 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -29.8 ps (run 24, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -104.2 ps (run 23), -60.0 ps (run 22); flat -48.0 ps (run 24), -129.4 ps (run 23) | partition sign-off of runs 12 (b8a1086) and 13, again from a clean clone at c74af8c; top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; run 23 (9f570fa), run 22 (5998ff1) | partition met, top open |
 | Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23); -6.2 ps (run 22) | partition runs 12 and 13 sign-off and the clean clone's; top run 24 sign-off and `checks/flat_timing.sh` on it; runs 23 and 22 | met |
 | Data transition at SS | at most 90 ps | partition 0 pins over; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24); 937 pins, worst 289.1 ps (run 23); 586 pins (run 22) | partition runs 12 and 13 sign-off; top runs 24, 23 and 22 sign-off | partition met, top open |
-| Clock transition | at most 50 ps | partition 41.0 ps at TT; top no clock pin over at TT (runs 24, 23 and 22 sign-off; 34.4 ps in run 24); flat 135.1 ps at SS at a leaf buffer's input in the channel (run 24), 135.2 ps (run 23) | partition run 11 sign-off; top runs 24 and 23 sign-off and `checks/clock_tree_flat.sh` on them | partition met, top open flat |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.1% (pin climbs alone take 5.6%; partition run record 11; 90.1% again from the clean clone); top 92.3% (run 24), 92.6% (run 23: 161.2 um on M4, 147.4 um on M5 of 5,960.6 um) | partition runs 11 and 13, top runs 24 and 23, `scripts/clock_layers.tcl` | open |
+| Clock transition at SS | at most 50 ps | partition 57.8 ps on 4 of 4,539 register clock pins (run 14, second slew round; 41.0 ps at TT in run 11); top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 14 (`flow/stages/clock_slew.tcl`); top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.0% (run 14), 90.1% (runs 11 and 13); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 14's final database and top run 25's routed one | open |
+| Clock leaf layers | leaf nets below M5 | partition 149.8 um of 6,308.7 um on M5/M6 (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
 | Insertion from the corner pin, flat | at most 600 ps | 609.2 ps flat (run 24, at the return stage), 608.9 ps (run 23); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
 | Skew, flat | at most 100 ps | 113.1 ps flat (run 24), 110.2 ps (run 23); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
@@ -97,8 +99,9 @@ Known weaknesses, beside the misses above:
   in six iterations (top run record 24, section 4). The ECO's route stops on a
   pin without access point (DRT-1231) in its first iteration, and each restart
   on a further pin in its third unless the pin is in
-  `flow/yellowfin_gemv/eco_route_known_pins.txt`: the list holds the pins of
-  run 23's restarts, and a new placement will stop on others.
+  `flow/yellowfin_gemv/eco_route_known_pins.txt`, whose cells' nets the ECO and
+  its restarts route again: the list holds the pins of run 23's restarts and one
+  of run 25's placement, and a new placement will stop on others.
 - The south copies' nets stay held from repair through the ECO with the
   detailed route's wires; 460 of their partition pins are over the slew limit
   (worst 256.4 ps, top run 24; 182.0 ps in run 22). A larger driver does not help: the slew is the
@@ -109,12 +112,20 @@ Known weaknesses, beside the misses above:
   hold a held net's cells (RSZ-3006); a cell that it resizes on a held net is
   set back afterwards (top run record 24, section 3).
 - The top's global placement did not repeat from the same inputs on the same
-  thread count: the clean clone's run placed the top with -93.4 ps at
-  placement where run 22 had -21.1 ps. The cause is the kernel's address
-  randomization (the placement repeats under `setarch -R`, on 1 and on 4
-  threads), and the top's OpenROAD stages now run under it, but no top flow
-  has run so yet (clean-checkout sign-off record, section 5). The top's
-  records 22 to 24 describe databases that a rebuild does not give again.
+  thread count until its stages ran under `setarch -R` (clean-checkout
+  sign-off record, section 5). Top run 25 is the first top flow so run;
+  whether a second rebuild gives its database again has not been checked.
+- Leaf clock nets are globally routed on the signal layers and their guides
+  are then moved to M4 and below (`flow/stages/leaf_clocks.tcl`), so the
+  global router's congestion does not count the moved wire, and the detailed
+  router still leaves short pieces of M5 and M6 near the pins (partition run
+  record 14, section 4).
+- The partition's tree stage leaves a long leaf net behind `clkbuf_split_15`,
+  whose four registers see 57.8 ps at SS with the largest buffer; cutting it is
+  not done (partition run record 14, section 3).
+- The bench does not check the fall of `status_busy` when an ingress reset drops
+  a vector, nor the bound on its rise after a configuration beat (8 core
+  cycles, interface specification, section 6).
 - Flat, the weight inputs of the north partitions pass four hold buffers of
   the partition's own repair (about 135 ps), which the partition's input
   budget hides and which set the flat setup miss (top run record 24,
