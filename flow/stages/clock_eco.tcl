@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_eco.tcl
-# Clock buffers over the slew limit moved to a nearer trunk
+# Clock buffers moved to a nearer trunk, and sibling leaf buffers
 # ----------------------------------------------------------------------------
 
 # The clock tree stage feeds each buffer that it adds to a long leaf net
@@ -10,8 +10,7 @@
 # driver (partition run record 11). Each clock buffer whose input misses the
 # limit on the extracted parasitics is therefore fed from the trunk net of
 # the same tree level whose driver lies nearest. It keeps its depth in the
-# tree. No cell moves, and only the nets that lost or gained a load are
-# routed again.
+# tree. Only the nets that lost or gained a load are routed again.
 set source [expr {[info exists ::env(CLOCK_ECO_SOURCE)] ? $::env(CLOCK_ECO_SOURCE) : "slew2"}]
 set target [expr {[info exists ::env(CLOCK_ECO_TARGET)] ? $::env(CLOCK_ECO_TARGET) : "clock_eco"}]
 
@@ -56,7 +55,8 @@ puts "Slew violators: [llength $violators]"
 
 # Register clock pins against the grade's clock limit at SS, the slower
 # corner of this session, which the checker's report leaves out. Those over
-# it are the second slew round's misses: this stage does not repair them.
+# it are the second slew round's misses, whose leaf buffer is already the
+# largest or whose slew is the wire's.
 set clock_transition_limit 50
 set clock_pins [all_registers -clock_pins]
 if {[llength $clock_pins] == 0} {
@@ -65,6 +65,7 @@ if {[llength $clock_pins] == 0} {
 set worst 0
 set worst_pin ""
 set over 0
+set clock_pins_over {}
 foreach pin $clock_pins {
   set slew [get_property $pin slew_max]
   if {$slew > $worst} {
@@ -73,6 +74,7 @@ foreach pin $clock_pins {
   }
   if {$slew > $clock_transition_limit} {
     incr over
+    lappend clock_pins_over [sta::sta_to_db_pin $pin]
   }
 }
 puts [format "Clock pins at SS: %d, worst slew %.1f ps (%s), over %d ps: %d" \
@@ -141,7 +143,25 @@ foreach pin [lsort -unique $violators] {
           [[[$best findITerm Y] getNet] getName] [$best getName] $best_distance]
 }
 
-if {[llength $moves] == 0} {
+# ----------------------------------------------------------------------------
+# Sibling buffer for register clock pins over the limit
+# ----------------------------------------------------------------------------
+# The register clock pins over the limit on each leaf net move to a new
+# buffer of the leaf buffer's own cell, fed from the leaf buffer's input
+# net and placed at the registers' centre, so that they keep the tree
+# depth of their leaf and lose its long wire.
+set splits [dict create]
+foreach iterm $clock_pins_over {
+  set net [$iterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![clock_buffer $driver]} {
+    puts "Left as it is: [[$iterm getInst] getName] (driven by [$driver getName])"
+    continue
+  }
+  dict lappend splits [$driver getName] $iterm
+}
+
+if {[llength $moves] == 0 && [dict size $splits] == 0} {
   puts "Nothing to move"
   write_db $build/$target.odb
   exit
@@ -150,6 +170,9 @@ if {[llength $moves] == 0} {
 # ----------------------------------------------------------------------------
 # Reconnect and route
 # ----------------------------------------------------------------------------
+if {[dict size $splits] > 0} {
+  remove_fillers
+}
 global_route -start_incremental -allow_congestion
 
 set touched [dict create]
@@ -165,8 +188,55 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set count 0
+dict for {name iterms} $splits {
+  set driver [$block findInst $name]
+  set parent [[$driver findITerm A] getNet]
+  set leaf   [[$driver findITerm Y] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_sibling_$count]
+  set net     [odb::dbNet_create $block clknet_sibling_$count]
+  $net setSigType CLOCK
+  $sibling setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $sibling setPlacementStatus PLACED
+  [$sibling findITerm A] connect $parent
+  [$sibling findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set touched [$parent getName] $parent
+  dict set touched [$leaf getName] $leaf
+  dict set touched [$net getName] $net
+  puts "Sibling clkbuf_sibling_$count of $name for [llength $iterms] register clock pins"
+  incr count
+}
+if {$count > 0} {
+  detailed_placement
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts "Buffers moved: [llength $moves], nets to route again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
+if {$count > 0} {
+  set fill_cells {}
+  foreach master $fill_masters {
+    foreach flavour $threshold_flavours {
+      lappend fill_cells ${master}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+}
 
 source flow/stages/leaf_clocks.tcl
 lower_leaf_clock_guides
