@@ -76,3 +76,33 @@ timing) with the flow of 9e269ae:
 
 The pin joined ``eco_route_known_pins.txt``, and the ECO now routes the
 nets of those pins' cells again itself (02f601f).
+
+Two restarts of the ECO's route (``eco_route.tcl``, 12 threads) ran in the
+same folder from the repaired database:
+
+==========  ==========================  ==============================================
+Restart     Cells with a blocked pin    Route
+==========  ==========================  ==============================================
+1           5 (23 wires destroyed)      14,747, 953, then stopped in the third
+                                        iteration on ``return_sum\[198\]$_DFF_P_/SI``
+                                        (DRT-1231)
+2           6 (28 wires destroyed)      14,748, 956, then stopped by hand in the third
+                                        iteration, to free the machine for the
+                                        partition's second run of its slew rounds
+==========  ==========================  ==============================================
+
+The sixth pin joined ``eco_route_known_pins.txt`` (04f81f5). The ECO with
+the partition's final views, through ``close_route.sh``, has not run: the
+top's final database, its sign-off, the flat checks and the shift of its 32
+scan chains through the final netlists are left for the next run, whose
+placement ``setarch -R`` should repeat, so that the known pins apply.
+
+4. Not done
+===========
+
+* The ECO on the partition's final views, its route and clean-up, the
+  final database and views, the top's sign-off, ``make scan-shift-top``
+  on the final netlists, and ``checks/clock_tree_flat.sh`` and
+  ``checks/flat_timing.sh``.
+* Whether the result register's later clock holds on extracted
+  parasitics after the repair and route.

@@ -33,8 +33,11 @@ pins reach 57.8 ps at SS on four registers behind one long leaf net, and its
 clock wire is 90.0% trunk on M5/M6 with 149.8 um of leaf wire on M5/M6 (partition
 run record 14). The top's run 25 is placed, given its tree and routed under
 `setarch -R`; its ECO, which now gives the result register a later clock of its
-own (9e269ae), ran first on the partition's clock-tree views and is being routed
-again from its repaired database (top run record 25). The latest full sign-off
+own (9e269ae), ran on the partition's clock-tree views before the final ones
+existed, and its route and two restarts stopped on pins without access point,
+which the ECO now routes round (02f601f, 04f81f5). The ECO on the partition's
+final views, the top's final database and its sign-off have not run on the new
+RTL (top run record 25). The latest full sign-off
 of the top is still run 24's (top run record 24), of the RTL before 45defaa.
 Every miss is in `signoff/pending`, and the table below gives each target
 against its measured figure and the run behind it; run records are under `runs/`.
