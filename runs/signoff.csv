@@ -1,22 +1,22 @@
 name,figure,value
-gemv_partition,bench_weights_per_cycle,511.95
-gemv_partition,bench_weights_per_cycle_m16,340.45
-gemv_partition,bench_weights_per_cycle_m32,510.5
-gemv_partition,bench_weights_per_cycle_m64,511.25
-gemv_partition,bench_weights_per_cycle_m8,170.89
-gemv_partition,cell_area_um2,5543.02
-gemv_partition,core_area_um2,12117.7
-gemv_partition,die_area_um2,12666.3
-gemv_partition,excepted_endpoints,24
-gemv_partition,exceptions,6
-gemv_partition,hold_slack_ns,0.005277
-gemv_partition,max_delays_ns,0.9434
-gemv_partition,period_ns,0.9434
-gemv_partition,power_mw,54.7536
-gemv_partition,setup_slack_ns,0.007607
+gemv_partition,bench_weights_per_cycle,511.97
+gemv_partition,bench_weights_per_cycle_m8,171.11
+gemv_partition,bench_weights_per_cycle_m16,340.89
+gemv_partition,bench_weights_per_cycle_m32,511
+gemv_partition,bench_weights_per_cycle_m64,511.5
 gemv_partition,synth_cells,27186
+gemv_partition,die_area_um2,12666
+gemv_partition,core_area_um2,12118
+gemv_partition,cell_area_um2,5542.4
+gemv_partition,wire_length_um,2.5923e+05
+gemv_partition,power_mw,54.745
+gemv_partition,period_ns,0.9434
+gemv_partition,setup_slack_ns,0.005678
+gemv_partition,hold_slack_ns,0.00933
 gemv_partition,timed_endpoints,19456
-gemv_partition,wire_length_um,259341
+gemv_partition,exceptions,6
+gemv_partition,excepted_endpoints,24
+gemv_partition,max_delays_ns,0.9434
 yellowfin_gemv,bench_weights_per_cycle,511.97
 yellowfin_gemv,bench_weights_per_cycle_m16,340.89
 yellowfin_gemv,bench_weights_per_cycle_m32,511

@@ -86,8 +86,33 @@ before the ECO rounds, the figures were 91.9% and 118.7 um. The fault case
 ``clknet_leaf_29_u_blocks.current_clock`` on M5, and the report failed on
 it as it must.
 
-5. Not done
+5. Sign-off
 ===========
 
-The tree stage still places the long leaf net behind ``clkbuf_split_15``,
-which no sizing fixes; cutting it is left open.
+``signoff run signoff/gemv_partition.toml -j 4 --out build/signoff/gemv_partition-14``
+on that final database::
+
+  FAIL  electrical   slew/func/SS: 1 pins over; worst g_row_unit[0].u_row_unit.g_bank[1].u_memory.u_macro/wdata_in[57] 0.09535 ns (at most 0.09)
+  FAIL  clocks       slew/func/TT: 53.311 ps (at most 50), u_blocks.current_block[613]$_DFF_P_/CLK; 2 of 4535 pins over
+  figures: ... setup_slack_ns=0.005678 hold_slack_ns=0.00933 ... power_mw=54.745
+  SIGNOFF FAIL gemv_partition (not signed off): 26 passed; failed: clocks, electrical
+
+Every other group passed, among them slack (+5.7 ps setup, +9.3 ps hold),
+equivalence, LVS, DRC, routing, IR drop, bench, coverage and mutants. The
+clock pins behind ``clkbuf_split_15`` now fail the command's TT judgement
+too (41.0 ps in run 11): their leaf net's wire moved from M5 and M6 to M2
+to M4. The SRAM pin was one that the slew stage had listed as "No cell pin
+...: left as it is": its lookup escaped the bus brackets of the SRAM's own
+pin name. Two fixes followed:
+
+* f44368a: the slew stage escapes the instance's brackets only, and finds
+  the pin's driver (``place12594``).
+* f50faa2: the clock ECO gives register clock pins still over 50 ps at SS
+  a sibling of their leaf buffer, fed from its input net and placed at
+  their centre.
+
+With both, the slew rounds, the clock ECO, the final stage and the views
+ran again on the same second ECO round (``make LEVEL=gemv_partition views``):
+the first slew round resized ``place12594`` from BUFx3 to BUFx4, and the
+clock ECO made ``clkbuf_sibling_0`` for the four registers and routed three
+nets again.

@@ -71,11 +71,11 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 511.00 with the register stages (510.50 before) | bench `+test=rate`, same runs | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 for a step held in the 2-bit gearbox (structural count, Yellowfin-GEMV specification, section 4.1) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
-| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.6% lines, 99.5% branches | signoff coverage, partition sign-off of run 11 (0a98770); top run 17 sign-off at 5fb7b25 | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 96.7%, 90% in control (survivors argued in doc/verification.rst) | signoff mutants, partition sign-off of run 11; top run 17 sign-off at 5fb7b25 | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +7.6 ps; top -29.8 ps (run 24, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -104.2 ps (run 23), -60.0 ps (run 22); flat -48.0 ps (run 24), -129.4 ps (run 23) | partition sign-off of runs 12 (b8a1086) and 13, again from a clean clone at c74af8c; top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; run 23 (9f570fa), run 22 (5998ff1) | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +5.3 ps (worst of both modes and three corners); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23); -6.2 ps (run 22) | partition runs 12 and 13 sign-off and the clean clone's; top run 24 sign-off and `checks/flat_timing.sh` on it; runs 23 and 22 | met |
-| Data transition at SS | at most 90 ps | partition 0 pins over; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24); 937 pins, worst 289.1 ps (run 23); 586 pins (run 22) | partition runs 12 and 13 sign-off; top runs 24, 23 and 22 sign-off | partition met, top open |
+| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 14 sign-off; top `signoff run --only coverage,mutants` at 45defaa | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 14 sign-off; top `signoff run --only coverage,mutants` at 45defaa | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.7 ps (run 14), +7.6 ps (runs 12 and 13); top -29.8 ps (run 24, RTL before 45defaa, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 14 sign-off (build/signoff/gemv_partition-14, flow of 7eb0004); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +9.3 ps (run 14, worst of both modes and three corners), +5.3 ps (runs 12 and 13); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 14 sign-off; top run 24 sign-off and `checks/flat_timing.sh` on it | met |
+| Data transition at SS | at most 90 ps | partition 1 pin over, an SRAM input at 95.4 ps (run 14; the slew stage's lookup of that pin is mended at f44368a, not yet signed off), 0 in runs 12 and 13; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 14 sign-off; top run 24 sign-off | open |
 | Clock transition at SS | at most 50 ps | partition 57.8 ps on 4 of 4,539 register clock pins (run 14, second slew round; 41.0 ps at TT in run 11); top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 14 (`flow/stages/clock_slew.tcl`); top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
 | Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.0% (run 14), 90.1% (runs 11 and 13); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 14's final database and top run 25's routed one | open |
 | Clock leaf layers | leaf nets below M5 | partition 149.8 um of 6,308.7 um on M5/M6 (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
@@ -84,8 +84,8 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition 0.35% (worst net) at 54.75 mW (workload activity, TT); top 1.60% on VDD at 266.95 mW for all levels (run 24), 1.45% (run 23) | partition runs 12 and 13 sign-off; top runs 24 and 23 sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass; top run 24 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass, as in run 23 | partition runs 12 and 13 sign-off and the clean clone's; top runs 24 (build/signoff/top24) and 23 sign-off | met |
+| Static IR drop | 2.0% top, 0.5% partition | partition passes at 54.75 mW (run 14; 0.35% worst net in runs 12 and 13); top 1.60% on VDD at 266.95 mW for all levels (run 24) | partition run 14 sign-off; top run 24 sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass (run 14); top run 24 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass | partition run 14 sign-off; top run 24 (build/signoff/top24) sign-off | met |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops) | partition run 08, top runs 06, 15 (e3d716e) and 21 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
