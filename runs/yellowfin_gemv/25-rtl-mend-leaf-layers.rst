@@ -4,9 +4,9 @@
    Top rebuilt for the RTL mend, leaf clock layers and SS clock slew
    ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 25 RTL mend, leaf clock layers and clock slew at SS
-==================================================
+===================================================
 
 1. Run
 ======
