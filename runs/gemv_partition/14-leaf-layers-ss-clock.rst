@@ -116,3 +116,14 @@ ran again on the same second ECO round (``make LEVEL=gemv_partition views``):
 the first slew round resized ``place12594`` from BUFx3 to BUFx4, and the
 clock ECO made ``clkbuf_sibling_0`` for the four registers and routed three
 nets again.
+
+On the new final database, ``flow/stages/clock_slew.tcl`` (slow corner,
+slow SPEF) read::
+
+  Clock pins at SS: 4539, worst slew 49.8 ps (u_blocks.current_block[83]$_DFF_P_/CLK), over 50 ps: 0
+
+and ``scripts/clock_layers.tcl`` 89.6% of the trunk wire on M5/M6 and
+136.0 um of leaf wire on M5/M6. The clock ECO's route took 106, 20, 21 and
+4 violations to none. The layout picture ``14-routed.png`` is of this
+database. Its sign-off (``build/signoff/gemv_partition-14b``) was running
+when this record was written.

@@ -28,10 +28,12 @@ were therefore laid out again on a new machine (partition run 14, top run 25).
 
 The partition's run 14 sign-off passed every group but one pin of data slew
 (`wdata_in[57]` of an SRAM at 95.4 ps), which its slew stage could not look up;
-the lookup is mended (f44368a) and its slew rounds are running again. Its clock
-pins reach 57.8 ps at SS on four registers behind one long leaf net, and its
-clock wire is 90.0% trunk on M5/M6 with 149.8 um of leaf wire on M5/M6 (partition
-run record 14). The top's run 25 is placed, given its tree and routed under
+it also failed the command's clock slew at TT on two registers behind one long
+leaf net (53.3 ps), whose wire now keeps to M2 to M4. The lookup is mended
+(f44368a), and the clock ECO gives such registers a sibling leaf buffer
+(f50faa2); with both, run 14's slew rounds and clock ECO ran again, and its
+register clock pins read 49.8 ps at SS, none over, with 89.6% of the trunk on
+M5/M6 and 136.0 um of leaf wire on M5/M6 (partition run record 14). The top's run 25 is placed, given its tree and routed under
 `setarch -R`; its ECO, which now gives the result register a later clock of its
 own (9e269ae), ran on the partition's clock-tree views before the final ones
 existed, and its route and two restarts stopped on pins without access point,
@@ -76,9 +78,9 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.7 ps (run 14), +7.6 ps (runs 12 and 13); top -29.8 ps (run 24, RTL before 45defaa, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 14 sign-off (build/signoff/gemv_partition-14, flow of 7eb0004); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
 | Hold at SS (aged) and FF | slack at least 0 | partition +9.3 ps (run 14, worst of both modes and three corners), +5.3 ps (runs 12 and 13); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 14 sign-off; top run 24 sign-off and `checks/flat_timing.sh` on it | met |
 | Data transition at SS | at most 90 ps | partition 1 pin over, an SRAM input at 95.4 ps (run 14; the slew stage's lookup of that pin is mended at f44368a, not yet signed off), 0 in runs 12 and 13; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 14 sign-off; top run 24 sign-off | open |
-| Clock transition at SS | at most 50 ps | partition 57.8 ps on 4 of 4,539 register clock pins (run 14, second slew round; 41.0 ps at TT in run 11); top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 14 (`flow/stages/clock_slew.tcl`); top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 90.0% (run 14), 90.1% (runs 11 and 13); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 14's final database and top run 25's routed one | open |
-| Clock leaf layers | leaf nets below M5 | partition 149.8 um of 6,308.7 um on M5/M6 (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
+| Clock transition at SS | at most 50 ps | partition 49.8 ps (run 14 after its clock ECO's sibling leaf buffer; 57.8 ps on 4 of 4,539 register clock pins before it); top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 14 (`flow/stages/clock_slew.tcl`); top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 89.6% (run 14), 90.1% (runs 11 and 13); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 14's final database and top run 25's routed one | open |
+| Clock leaf layers | leaf nets below M5 | partition 136.0 um on M5/M6 (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
 | Insertion from the corner pin, flat | at most 600 ps | 609.2 ps flat (run 24, at the return stage), 608.9 ps (run 23); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
 | Skew, flat | at most 100 ps | 113.1 ps flat (run 24), 110.2 ps (run 23); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
