@@ -26,10 +26,10 @@ repaired against 50 ps at SS, and all 32 scan chains are shift-tested through th
 top's and the partition's final netlists in `make signoff` (7eb0004). Both levels
 were therefore laid out again on a new machine (partition run 14, top run 25).
 
-The partition's run 14 sign-off passed every group but one pin of data slew
-(`wdata_in[57]` of an SRAM at 95.4 ps), which its slew stage could not look up;
-it also failed the command's clock slew at TT on two registers behind one long
-leaf net (53.3 ps), whose wire now keeps to M2 to M4. The lookup is mended
+The partition's run 14 sign-off failed two groups and passed the other 26: one
+pin of data slew (`wdata_in[57]` of an SRAM at 95.4 ps), which its slew stage
+could not look up, and clock slew at TT on two registers behind one long leaf
+net (53.3 ps), whose wire now keeps to M2 to M4. The lookup is mended
 (f44368a), and the clock ECO gives such registers a sibling leaf buffer
 (f50faa2); with both, run 14's slew rounds and clock ECO ran again, and its
 register clock pins read 49.8 ps at SS, none over, with 89.6% of the trunk on
