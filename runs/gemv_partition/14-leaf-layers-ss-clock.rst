@@ -127,3 +127,14 @@ and ``scripts/clock_layers.tcl`` 89.6% of the trunk wire on M5/M6 and
 4 violations to none. The layout picture ``14-routed.png`` is of this
 database. Its sign-off (``build/signoff/gemv_partition-14b``) was running
 when this record was written.
+
+The sign-off of this database (``-j 12``) read, among its first groups::
+
+  OPEN  electrical   slew/func/SS: 7 pins over; worst clkbuf_split_18/A 0.09373 ns (at most 0.09), clkbuf_split_17/A 0.0937 ns (at most 0.09)
+  FAIL  slack        hold/func/FF: -0.000431 ns (at least 0), u_blocks.current_block[417]$_DFF_P_/QN to u_blocks.current_block[454]$_DFF_P_/SI; 1 of 9648 endpoints miss
+
+The sibling is a BUFx24, the leaf buffer's own cell, and its input loads
+the trunk net that feeds ``clkbuf_split_17`` and ``clkbuf_split_18``, which
+was routed again; their inputs went over the data limit. The moved clock
+of the four registers cost 0.4 ps of hold on one scan path. A smaller
+sibling, and a hold repair after the clock ECO, are left for the next run.

@@ -33,7 +33,11 @@ net (53.3 ps), whose wire now keeps to M2 to M4. The lookup is mended
 (f44368a), and the clock ECO gives such registers a sibling leaf buffer
 (f50faa2); with both, run 14's slew rounds and clock ECO ran again, and its
 register clock pins read 49.8 ps at SS, none over, with 89.6% of the trunk on
-M5/M6 and 136.0 um of leaf wire on M5/M6 (partition run record 14). The top's run 25 is placed, given its tree and routed under
+M5/M6 and 136.0 um of leaf wire on M5/M6 (partition run record 14). The sign-off
+of that database fails instead on hold at FF by 0.4 ps on one scan path and on
+seven clock buffer inputs at up to 93.7 ps, behind the trunk net that now also
+feeds the sibling, a BUFx24; a smaller sibling and a hold repair after the
+clock ECO are the next step. The top's run 25 is placed, given its tree and routed under
 `setarch -R`; its ECO, which now gives the result register a later clock of its
 own (9e269ae), ran on the partition's clock-tree views before the final ones
 existed, and its route and two restarts stopped on pins without access point,
