@@ -79,9 +79,9 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
 | Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 14 sign-off; top `signoff run --only coverage,mutants` at 45defaa | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 14 sign-off; top `signoff run --only coverage,mutants` at 45defaa | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.7 ps (run 14), +7.6 ps (runs 12 and 13); top -29.8 ps (run 24, RTL before 45defaa, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 14 sign-off (build/signoff/gemv_partition-14, flow of 7eb0004); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +9.3 ps (run 14, worst of both modes and three corners), +5.3 ps (runs 12 and 13); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 14 sign-off; top run 24 sign-off and `checks/flat_timing.sh` on it | met |
-| Data transition at SS | at most 90 ps | partition 1 pin over, an SRAM input at 95.4 ps (run 14; the slew stage's lookup of that pin is mended at f44368a, not yet signed off), 0 in runs 12 and 13; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 14 sign-off; top run 24 sign-off | open |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.1 ps (run 14 second pass), +5.7 ps (run 14), +7.6 ps (runs 12 and 13); top -29.8 ps (run 24, RTL before 45defaa, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 14 sign-offs (build/signoff/gemv_partition-14 and -14b, flows of 7eb0004 and f50faa2); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition -0.4 ps at FF on one scan path (run 14 second pass), +9.3 ps (run 14, worst of both modes and three corners), +5.3 ps (runs 12 and 13); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 14 sign-offs; top run 24 sign-off and `checks/flat_timing.sh` on it | open |
+| Data transition at SS | at most 90 ps | partition 7 clock buffer inputs at up to 93.7 ps (run 14 second pass), 1 SRAM input at 95.4 ps (run 14), 0 in runs 12 and 13; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 14 sign-off; top run 24 sign-off | open |
 | Clock transition at SS | at most 50 ps | partition 49.8 ps (run 14 after its clock ECO's sibling leaf buffer; 57.8 ps on 4 of 4,539 register clock pins before it); top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 14 (`flow/stages/clock_slew.tcl`); top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
 | Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 89.6% (run 14), 90.1% (runs 11 and 13); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 14's final database and top run 25's routed one | open |
 | Clock leaf layers | leaf nets below M5 | partition 136.0 um on M5/M6 (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
