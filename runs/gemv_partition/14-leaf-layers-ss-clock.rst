@@ -28,7 +28,7 @@ with the flow of 7eb0004. Two changes of that flow reach this level:
   reads the slow corner on the slow SPEF, and the slew stage judges every
   clock pin again after each sizing pass.
 
-The RTL of this level did not change; the top's RTL changed at 45defaa.
+The RTL of this level did not change; the top's RTL changed at 6d4a08b.
 
 2. Results by stage
 ===================

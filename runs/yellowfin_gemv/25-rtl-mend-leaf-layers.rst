@@ -11,7 +11,7 @@
 1. Run
 ======
 
-The machine was replaced, and the top RTL changed at 45defaa (an ingress
+The machine was replaced, and the top RTL changed at 6d4a08b (an ingress
 reset keeps every complete vector, and the count of outstanding layers
 holds ten), so the top was built again from its synthesis by
 ``flow/yellowfin_gemv/close_route.sh``, the first top flow under

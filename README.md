@@ -15,7 +15,7 @@ partial-sum SRAMs.
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
 are in, and CI (`make ci`) last passed from a clean clone at 76e3479 (exit 0, 30
-minutes beside two flow runs). The top RTL changed at 45defaa: an ingress reset
+minutes beside two flow runs). The top RTL changed at 6d4a08b: an ingress reset
 keeps every vector whose last beat was transferred and drops only a vector that
 it cut, and the count of outstanding layers behind `status_busy` holds ten in
 place of wrapping at four (bench tests `ingress_reset_queue`, `ingress_reset_cut`,
@@ -44,7 +44,7 @@ existed, and its route and two restarts stopped on pins without access point,
 which the ECO now routes round (02f601f, 04f81f5). The ECO on the partition's
 final views, the top's final database and its sign-off have not run on the new
 RTL (top run record 25). The latest full sign-off
-of the top is still run 24's (top run record 24), of the RTL before 45defaa.
+of the top is still run 24's (top run record 24), of the RTL before 6d4a08b.
 Every miss is in `signoff/pending`, and the table below gives each target
 against its measured figure and the run behind it; run records are under `runs/`.
 
@@ -59,7 +59,7 @@ row's pins (top run records 14 and 15); the outline did not change. It changed
 again at 21585e9 and c689214, for the setup misses of top run 17 on the
 partitions' drain returns and on the sequencer's controls to the partitions:
 each group passes one more register at the top, and the result FIFO holds 8
-beats, so that the drain still issues one step per cycle. It changed again at 45defaa for two
+beats, so that the drain still issues one step per cycle. It changed again at 6d4a08b for two
 faults that tests written from the interface specification showed: an ingress
 reset put the weight streams out of step with the layers that ran, and
 `status_busy` fell with four or eight layers outstanding. With the review's changes the partition's outline at 48% utilization
@@ -77,9 +77,9 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 511.00 with the register stages (510.50 before) | bench `+test=rate`, same runs | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 for a step held in the 2-bit gearbox (structural count, Yellowfin-GEMV specification, section 4.1) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
-| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 14 sign-off; top `signoff run --only coverage,mutants` at 45defaa | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 14 sign-off; top `signoff run --only coverage,mutants` at 45defaa | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.1 ps (run 14 second pass), +5.7 ps (run 14), +7.6 ps (runs 12 and 13); top -29.8 ps (run 24, RTL before 45defaa, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 14 sign-offs (build/signoff/gemv_partition-14 and -14b, flows of 7eb0004 and f50faa2); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
+| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 14 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 14 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.1 ps (run 14 second pass), +5.7 ps (run 14), +7.6 ps (runs 12 and 13); top -29.8 ps (run 24, RTL before 6d4a08b, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 14 sign-offs (build/signoff/gemv_partition-14 and -14b, flows of 7eb0004 and f50faa2); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
 | Hold at SS (aged) and FF | slack at least 0 | partition -0.4 ps at FF on one scan path (run 14 second pass), +9.3 ps (run 14, worst of both modes and three corners), +5.3 ps (runs 12 and 13); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 14 sign-offs; top run 24 sign-off and `checks/flat_timing.sh` on it | open |
 | Data transition at SS | at most 90 ps | partition 7 clock buffer inputs at up to 93.7 ps (run 14 second pass), 1 SRAM input at 95.4 ps (run 14), 0 in runs 12 and 13; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 14 sign-off; top run 24 sign-off | open |
 | Clock transition at SS | at most 50 ps | partition 49.8 ps (run 14 after its clock ECO's sibling leaf buffer; 57.8 ps on 4 of 4,539 register clock pins before it); top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 14 (`flow/stages/clock_slew.tcl`); top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
