@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_eco.tcl
-# Clock buffers moved to a nearer trunk, and sibling leaf buffers
+# Clock buffers moved to a nearer trunk, register clock pins to a nearer leaf
 # ----------------------------------------------------------------------------
 
 # The clock tree stage feeds each buffer that it adds to a long leaf net
@@ -74,7 +74,7 @@ foreach pin $clock_pins {
   }
   if {$slew > $clock_transition_limit} {
     incr over
-    lappend clock_pins_over [sta::sta_to_db_pin $pin]
+    lappend clock_pins_over $pin
   }
 }
 puts [format "Clock pins at SS: %d, worst slew %.1f ps (%s), over %d ps: %d" \
@@ -144,24 +144,117 @@ foreach pin [lsort -unique $violators] {
 }
 
 # ----------------------------------------------------------------------------
-# Sibling buffer for register clock pins over the limit
+# Register clock pins over the limit to a nearer leaf net
 # ----------------------------------------------------------------------------
-# The register clock pins over the limit on each leaf net move to a new
-# buffer of the leaf buffer's own cell, fed from the leaf buffer's input
-# net and placed at the registers' centre, so that they keep the tree
-# depth of their leaf and lose its long wire.
-set splits [dict create]
-foreach iterm $clock_pins_over {
-  set net [$iterm getNet]
-  set driver [[$net getFirstOutput] getInst]
-  if {![clock_buffer $driver]} {
-    puts "Left as it is: [[$iterm getInst] getName] (driven by [$driver getName])"
-    continue
+# A register clock pin still over the limit lies far out on a long leaf
+# net. It moves to the leaf net of the same clock root and tree depth whose
+# buffer lies nearest, where that buffer is nearer than its own, the new
+# net's pins are well under the limit, and the new arrival of its clock
+# keeps 2 ps of setup and hold on the paths into and out of the register.
+# Only leaf nets change. A sibling buffer on the leaf buffer's input net,
+# as in partition run 14's second pass, made that trunk net's route longer:
+# its other loads' slew rose from 73.5 to 93.7 ps at SS and one capture
+# clock came 14 ps later at FF (partition run record 14).
+proc clock_root {net} {
+  set depth 0
+  while {1} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      return [list port:[$net getName] $depth]
+    }
+    set driver [$output getInst]
+    if {![clock_buffer $driver]} {
+      return [list [$driver getName] $depth]
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
   }
-  dict lappend splits [$driver getName] $iterm
 }
 
-if {[llength $moves] == 0 && [dict size $splits] == 0} {
+# A property of an STA pin; a pin without a value (no path) counts as
+# unlimited slack
+proc pin_property {pin property} {
+  set value [get_property $pin $property]
+  return [expr {[string is double -strict $value] ? $value : 1e9}]
+}
+
+# Worst register clock pin slew of each leaf net, from the pass above
+set leaf_worst [dict create]
+foreach pin $clock_pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set slew [get_property $pin slew_max]
+  if {![dict exists $leaf_worst $net] || [dict get $leaf_worst $net] < $slew} {
+    dict set leaf_worst $net $slew
+  }
+}
+
+set candidates {}
+dict for {net worst} $leaf_worst {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![clock_buffer [$output getInst]]} {
+    continue
+  }
+  lappend candidates [list $net [$output getInst] [clock_root $net] $worst]
+}
+
+set margin 2
+set pin_moves {}
+foreach pin $clock_pins_over {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set net    [$iterm getNet]
+  set inst   [$iterm getInst]
+  set driver [[$net getFirstOutput] getInst]
+  set root   [clock_root $net]
+  set own_distance [distance $inst $driver]
+  set arrival_slow [pin_property $pin arrival_max_rise]
+  set arrival_fast [pin_property $pin arrival_min_rise]
+
+  # Slack of the paths that the register launches (at its clock pin) and of
+  # those that it captures (at its other inputs)
+  set launch_setup [pin_property $pin slack_max]
+  set launch_hold  [pin_property $pin slack_min]
+  set capture_setup 1e9
+  set capture_hold  1e9
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+    if {[get_full_name $input] eq [get_full_name $pin]} {
+      continue
+    }
+    set capture_setup [expr {min($capture_setup, [pin_property $input slack_max])}]
+    set capture_hold  [expr {min($capture_hold,  [pin_property $input slack_min])}]
+  }
+
+  set best ""
+  set best_distance [expr {$own_distance - 10.0}]
+  foreach candidate $candidates {
+    lassign $candidate cand_net cand_driver cand_root cand_worst
+    if {$cand_net eq $net || $cand_root ne $root || $cand_worst > 40.0} {
+      continue
+    }
+    set cand_distance [distance $inst $cand_driver]
+    if {$cand_distance >= $best_distance} {
+      continue
+    }
+    set output [get_pins [$cand_driver getName]/Y]
+    set shift_slow [expr {[pin_property $output arrival_max_rise] - $arrival_slow}]
+    set shift_fast [expr {[pin_property $output arrival_min_rise] - $arrival_fast}]
+    if {$launch_setup  - $shift_slow < $margin || $launch_hold  + $shift_fast < $margin ||
+        $capture_setup + $shift_slow < $margin || $capture_hold - $shift_fast < $margin} {
+      continue
+    }
+    set best $cand_net
+    set best_distance $cand_distance
+  }
+  if {$best eq ""} {
+    puts [format "Left as it is: %s (%.1f um from %s, no nearer leaf net that keeps timing)" \
+            [$inst getName] $own_distance [$driver getName]]
+    continue
+  }
+  lappend pin_moves [list $iterm $net $best]
+  puts [format "Move %s/%s from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
+          [[$iterm getMTerm] getName] [$net getName] $own_distance [$best getName] $best_distance]
+}
+
+if {[llength $moves] == 0 && [llength $pin_moves] == 0} {
   puts "Nothing to move"
   write_db $build/$target.odb
   exit
@@ -170,13 +263,17 @@ if {[llength $moves] == 0 && [dict size $splits] == 0} {
 # ----------------------------------------------------------------------------
 # Reconnect and route
 # ----------------------------------------------------------------------------
-if {[dict size $splits] > 0} {
-  remove_fillers
-}
 global_route -start_incremental -allow_congestion
 
 set touched [dict create]
 foreach move $moves {
+  lassign $move iterm old_net new_net
+  $iterm disconnect
+  $iterm connect $new_net
+  dict set touched [$old_net getName] $old_net
+  dict set touched [$new_net getName] $new_net
+}
+foreach move $pin_moves {
   lassign $move iterm old_net new_net
   $iterm disconnect
   $iterm connect $new_net
@@ -188,56 +285,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set count 0
-dict for {name iterms} $splits {
-  set driver [$block findInst $name]
-  set parent [[$driver findITerm A] getNet]
-  set leaf   [[$driver findITerm Y] getNet]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
-  }
-  set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_sibling_$count]
-  set net     [odb::dbNet_create $block clknet_sibling_$count]
-  $net setSigType CLOCK
-  $sibling setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-  $sibling setPlacementStatus PLACED
-  [$sibling findITerm A] connect $parent
-  [$sibling findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  dict set touched [$parent getName] $parent
-  dict set touched [$leaf getName] $leaf
-  dict set touched [$net getName] $net
-  puts "Sibling clkbuf_sibling_$count of $name for [llength $iterms] register clock pins"
-  incr count
-}
-if {$count > 0} {
-  detailed_placement
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "Buffers moved: [llength $moves], nets to route again: [dict size $touched]"
+puts "Buffers moved: [llength $moves], register clock pins moved: [llength $pin_moves], nets to route again: [dict size $touched]"
 global_route -end_incremental -allow_congestion
-if {$count > 0} {
-  set fill_cells {}
-  foreach master $fill_masters {
-    foreach flavour $threshold_flavours {
-      lappend fill_cells ${master}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement $fill_cells
-  global_connect
-}
-
 source flow/stages/leaf_clocks.tcl
 lower_leaf_clock_guides
 
