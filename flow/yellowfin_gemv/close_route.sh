@@ -7,7 +7,8 @@
 # The ECO's route can stop on a pin without access point (DRT-1231); it is
 # then restarted from the repaired database (top-eco-route), which can stop
 # on a further pin, until it ends. A restart whose last iteration leaves
-# violations hands its database to the route clean-up (top-route-clean). The
+# violations hands its database to the route clean-up (top-route-clean),
+# and so does the ECO's own route (top-eco-clean). The
 # final stage takes the last database that ended clean, whose name is
 # written to build/yellowfin_gemv/final_source.txt.
 # Thread counts are those of the records (top run records 22 and 23), since
@@ -33,16 +34,26 @@ if ! stage top-eco TOP_CORES=12 TOP_ECO_ROUTE_ITERATIONS=$iterations; then
   # The log is written anew by each run, and the route's messages follow the
   # repaired database's write
   grep -q '\[INFO DRT-' $top/logs/eco.log || fail "the ECO failed before its route (see $top/logs/eco.log)"
+  source=
   if ! grep -q 'ERROR DRT-1231' $top/logs/eco.log; then
-    fail "the ECO's route failed without a pin without access point (see $top/logs/eco.log)"
+    # A route that ended its last iteration with violations goes to the
+    # clean-up (top run record 25)
+    if newer $top/eco_violations.odb $top/eco_repaired.odb &&
+       grep -q '^Detailed route violations: [1-9]' $top/logs/eco.log; then
+      stage top-eco-clean TOP_CORES=12 || fail "the clean-up of the ECO's route failed"
+      source=eco_cleaned
+    else
+      fail "the ECO's route failed without a pin without access point (see $top/logs/eco.log)"
+    fi
   fi
+fi
+if [ -z "$source" ]; then
   # Pins that the restarts of an earlier ECO stopped on belong to another
   # repaired database; the Makefile appends this ECO's restarts' pins
   blocked=$top/eco_route_blocked.txt
   if [ -e $blocked ] && ! newer $blocked $top/eco_repaired.odb; then
     rm -f $blocked
   fi
-  source=
   restart=0
   while [ -z "$source" ]; do
     restart=$((restart + 1))

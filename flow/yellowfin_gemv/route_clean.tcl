@@ -15,6 +15,7 @@ source flow/stages/kit.tcl
 source flow/stages/unrouted.tcl
 
 set source [expr {[info exists ::env(CLEAN_SOURCE)] ? $::env(CLEAN_SOURCE) : "eco_route_violations"}]
+set target [expr {[info exists ::env(CLEAN_TARGET)] ? $::env(CLEAN_TARGET) : "clean_routed"}]
 set report $build/logs/eco_route_violations.rpt
 if {$source eq "eco_violations"} {
   set report $build/logs/eco_violations.rpt
@@ -134,15 +135,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_trunk_layer-$max_trunk_layer
 detailed_route \
   -droute_end_iter 15 \
-  -output_drc $build/logs/clean_route_violations.rpt \
+  -output_drc $build/logs/${target}_violations.rpt \
   -verbose    1
 set violations [detailed_route_num_drvs]
 set open_nets  [unrouted_nets $block]
 puts "Detailed route violations: $violations, nets without wire: [llength $open_nets]"
 global_connect
 if {$violations > 0 || [llength $open_nets] > 0} {
-  write_db $build/clean_route_violations.odb
-  error "the route left $violations violations and [llength $open_nets] nets without wire (database kept as clean_route_violations.odb)"
+  write_db $build/${target}_violations.odb
+  error "the route left $violations violations and [llength $open_nets] nets without wire (database kept as ${target}_violations.odb)"
 }
 check_placement -verbose
-write_db $build/clean_routed.odb
+write_db $build/$target.odb

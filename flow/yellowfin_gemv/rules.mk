@@ -42,7 +42,7 @@ TOP_ENV := LEVEL=yellowfin_gemv BUILD=$(TOP_BUILD) SDC=$(TOP_SDC) PROJECT_ROOT=$
 
 
 .PHONY: FORCE top-placeholder top-synth top-floorplan top-place top-report top-picture top-bumps \
-        top-stitch top-cts top-grt top-route top-eco top-eco-route top-route-clean top-final top-gds top-views top-clock-layers \
+        top-stitch top-cts top-grt top-route top-eco top-eco-route top-route-clean top-eco-clean top-final top-gds top-views top-clock-layers \
         top-routed-picture
 FORCE:
 
@@ -158,6 +158,20 @@ top-eco-route: $(TOP_BUILD)/eco_routed.odb
 # database (route_clean.tcl). TOP_FINAL_SOURCE=clean_routed takes the result.
 $(eval $(call top_stage,flow/yellowfin_gemv/route_clean.tcl,eco_route_violations.odb,clean_routed.odb,$(TOP_BUILD)/logs/eco_route_violations.rpt))
 top-route-clean: $(TOP_BUILD)/clean_routed.odb
+
+# The same clean-up for the ECO's own route, when it ends its last iteration
+# with violations left and stops on no pin without access point (top run
+# record 25). TOP_FINAL_SOURCE=eco_cleaned takes the result.
+$(TOP_BUILD)/eco_cleaned.odb.key: $(TOP_BUILD)/eco_violations.odb FORCE
+	@$(TOP_KEY) $@ $(TOP_BUILD)/eco_violations.odb flow/stages/kit.tcl flow/stages/leaf_clocks.tcl \
+	  flow/yellowfin_gemv/route_clean.tcl flow/yellowfin_gemv/settings.tcl $(TOP_VIEW_FILES) \
+	  $(TOP_BUILD)/logs/eco_violations.rpt
+
+$(TOP_BUILD)/eco_cleaned.odb: $(TOP_BUILD)/eco_cleaned.odb.key
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) CLEAN_SOURCE=eco_violations CLEAN_TARGET=eco_cleaned $(TOP_OPENROAD) \
+	  -log $(TOP_BUILD)/logs/eco_cleaned.log flow/yellowfin_gemv/route_clean.tcl
+top-eco-clean: $(TOP_BUILD)/eco_cleaned.odb
 $(eval $(call top_stage,flow/yellowfin_gemv/final.tcl,$(TOP_FINAL_SOURCE).odb,final.odb,$(TOP_SDC) $(TOP_GRADE) $(TOP_READER),$(TOP_FINAL_VIEWS)))
 
 top-floorplan: $(TOP_BUILD)/taps.odb
