@@ -165,6 +165,7 @@ gemv_partition/14 detailed route           7eb0004  detail route  -12.4     -122
 gemv_partition/14 second ECO round         7eb0004  ECO           +5.7      --         +0.5     --        0       12,118 um2 core
 gemv_partition/14-leaf-layers-ss-clock     7eb0004  sign-off      +5.7      --         +9.3     0         0       12,118 um2 core
 gemv_partition/14 second pass              f50faa2  sign-off      +5.1      --         -0.4     0         0       12,118 um2 core
+gemv_partition/15-leaf-pin-moves           4b530db  sign-off      +3.3      --         +9.3     0         0       12,118 um2 core
 yellowfin_gemv/25 RTL mend, leaf layers    7eb0004  global route  -43.4     -4,747     +1.6     0         --      117,589 um2 die
 yellowfin_gemv/25 detailed route           7eb0004  detail route  -33.7     -574       -108.5   --        24      117,589 um2 die
 yellowfin_gemv/25 ECO repair (q)           9e269ae  ECO           -21.8     --         +10.0    --        --      117,589 um2 die

@@ -9,7 +9,7 @@ five-SRAM activation buffer, sequencer and result merger, and the hardened parti
 `gemv_partition`, placed four times, each with two 64-lane row units and four
 partial-sum SRAMs.
 
-![gemv_partition after detailed routing (run 14 of the partition)](runs/gemv_partition/14-routed.png)
+![gemv_partition after detailed routing (run 15 of the partition)](runs/gemv_partition/15-routed.png)
 
 ![yellowfin_gemv after the route clean-up, no route violation (top run 24)](runs/yellowfin_gemv/24-routed.png)
 
@@ -24,20 +24,16 @@ or on a mutated copy). Leaf clock nets are now kept to M4 and below at both
 levels and judged by the clock-layer report, register clock pins are judged and
 repaired against 50 ps at SS, and all 32 scan chains are shift-tested through the
 top's and the partition's final netlists in `make signoff` (7eb0004). Both levels
-were therefore laid out again on a new machine (partition run 14, top run 25).
+were therefore laid out again on a new machine (partition runs 14 and 15, top run 25).
 
-The partition's run 14 sign-off failed two groups and passed the other 26: one
-pin of data slew (`wdata_in[57]` of an SRAM at 95.4 ps), which its slew stage
-could not look up, and clock slew at TT on two registers behind one long leaf
-net (53.3 ps), whose wire now keeps to M2 to M4. The lookup is mended
-(f44368a), and the clock ECO gives such registers a sibling leaf buffer
-(f50faa2); with both, run 14's slew rounds and clock ECO ran again, and its
-register clock pins read 49.8 ps at SS, none over, with 89.6% of the trunk on
-M5/M6 and 136.0 um of leaf wire on M5/M6 (partition run record 14). The sign-off
-of that database fails instead on hold at FF by 0.4 ps on one scan path and on
-seven clock buffer inputs at up to 93.7 ps, behind the trunk net that now also
-feeds the sibling, a BUFx24; a smaller sibling and a hold repair after the
-clock ECO are the next step. The top's run 25 is placed, given its tree and routed under
+The partition signs off: its run 15 reads SIGNOFF PASS, 28 groups passed
+(`build/signoff/gemv_partition-15`, at 4b530db), with setup +3.3 ps, hold +9.3 ps,
+no pin over 90 ps at SS and 37.1 ps of clock slew at TT. Its clock ECO now moves a
+register clock pin still over 50 ps at SS to a nearer leaf net of the same clock
+root and depth (8cd5429); the four such pins of run 14 moved, and its register
+clock pins read 44.3 ps at SS, none over. Its clock layers stay misses: 89.9% of
+the trunk on M5/M6 and 127.8 um of leaf wire on M5/M6 (partition run record 15).
+The top's run 25 is placed, given its tree and routed under
 `setarch -R`; its ECO, which now gives the result register a later clock of its
 own (9e269ae), ran on the partition's clock-tree views before the final ones
 existed, and its route and two restarts stopped on pins without access point,
@@ -77,21 +73,21 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 511.00 with the register stages (510.50 before) | bench `+test=rate`, same runs | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 for a step held in the 2-bit gearbox (structural count, Yellowfin-GEMV specification, section 4.1) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
-| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 14 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 14 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +5.1 ps (run 14 second pass), +5.7 ps (run 14), +7.6 ps (runs 12 and 13); top -29.8 ps (run 24, RTL before 6d4a08b, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 14 sign-offs (build/signoff/gemv_partition-14 and -14b, flows of 7eb0004 and f50faa2); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition -0.4 ps at FF on one scan path (run 14 second pass), +9.3 ps (run 14, worst of both modes and three corners), +5.3 ps (runs 12 and 13); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 14 sign-offs; top run 24 sign-off and `checks/flat_timing.sh` on it | open |
-| Data transition at SS | at most 90 ps | partition 7 clock buffer inputs at up to 93.7 ps (run 14 second pass), 1 SRAM input at 95.4 ps (run 14), 0 in runs 12 and 13; top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 14 sign-off; top run 24 sign-off | open |
-| Clock transition at SS | at most 50 ps | partition 49.8 ps (run 14 after its clock ECO's sibling leaf buffer; 57.8 ps on 4 of 4,539 register clock pins before it); top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 14 (`flow/stages/clock_slew.tcl`); top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 89.6% (run 14), 90.1% (runs 11 and 13); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 14's final database and top run 25's routed one | open |
-| Clock leaf layers | leaf nets below M5 | partition 136.0 um on M5/M6 (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
+| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 15 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 15 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +3.3 ps (run 15), +5.1 ps (run 14 second pass), +5.7 ps (run 14); top -29.8 ps (run 24, RTL before 6d4a08b, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 15 sign-off (build/signoff/gemv_partition-15, at 4b530db) and run 14's (-14, -14b); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +9.3 ps (run 15, worst of both modes and three corners), -0.4 ps at FF on one scan path (run 14 second pass); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 15 sign-off; top run 24 sign-off and `checks/flat_timing.sh` on it | partition met, top open |
+| Data transition at SS | at most 90 ps | partition 0 pins over, worst 89.7 ps (run 15), 7 clock buffer inputs at up to 93.7 ps (run 14 second pass); top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 15 sign-off; top run 24 sign-off | partition met, top open |
+| Clock transition at SS | at most 50 ps | partition 44.3 ps (run 15 after its clock ECO's pin moves; 57.8 ps on 4 of 4,539 register clock pins before them), 37.1 ps at TT in its sign-off; top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 15 (`flow/stages/clock_slew.tcl`) and run 15 sign-off; top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 89.9% (run 15), 89.6% (run 14); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 15's final database and top run 25's routed one | open |
+| Clock leaf layers | leaf nets below M5 | partition 127.8 um on M5/M6 (run 15), 136.0 um (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
 | Insertion from the corner pin, flat | at most 600 ps | 609.2 ps flat (run 24, at the return stage), 608.9 ps (run 23); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
 | Skew, flat | at most 100 ps | 113.1 ps flat (run 24), 110.2 ps (run 23); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition passes at 54.75 mW (run 14; 0.35% worst net in runs 12 and 13); top 1.60% on VDD at 266.95 mW for all levels (run 24) | partition run 14 sign-off; top run 24 sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass (run 14); top run 24 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass | partition run 14 sign-off; top run 24 (build/signoff/top24) sign-off | met |
+| Static IR drop | 2.0% top, 0.5% partition | partition passes at 54.74 mW (run 15; 0.35% worst net in runs 12 and 13); top 1.60% on VDD at 266.95 mW for all levels (run 24) | partition run 15 sign-off; top run 24 sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass (run 15); top run 24 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass | partition run 15 sign-off; top run 24 (build/signoff/top24) sign-off | met |
 | Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops) | partition run 08, top runs 06, 15 (e3d716e) and 21 | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
@@ -130,8 +126,9 @@ Known weaknesses, beside the misses above:
   router still leaves short pieces of M5 and M6 near the pins (partition run
   record 14, section 4).
 - The partition's tree stage leaves a long leaf net behind `clkbuf_split_15`,
-  whose four registers see 57.8 ps at SS with the largest buffer; cutting it is
-  not done (partition run record 14, section 3).
+  whose four far registers see 57.8 ps at SS with the largest buffer; the clock
+  ECO moves their clock pins to nearer leaves after the route (partition run
+  record 15), and the tree stage itself does not cut the net.
 - The bench does not check the fall of `status_busy` when an ingress reset drops
   a vector, nor the bound on its rise after a configuration beat (8 core
   cycles, interface specification, section 6).
