@@ -15,7 +15,14 @@ source flow/stages/kit.tcl
 read_db $build/$source.odb
 read_spef $build/$source.slow.spef
 set ::clock_tree_built 1
-read_constraints $::env(SDC) $scan_stitched
+# The top reads its constraints with its own reader, which knows its
+# partitions' scan ports
+if {$level eq "yellowfin_gemv"} {
+  source flow/yellowfin_gemv/constraints.tcl
+  read_top_constraints $::env(SDC) 1
+} else {
+  read_constraints $::env(SDC) $scan_stitched
+}
 
 set pins [all_registers -clock_pins]
 if {[llength $pins] == 0} {
