@@ -72,9 +72,11 @@ rule violations.
 the partition's flow gave run 13's final database and views byte for byte,
 and its sign-off passed; the clock-layer report stopped its handoff target
 at 90.1%, as in run 13.
-(q) run 25's ECO on the partition's clock-tree views, in a folder of its own,
-before the partition's final views existed; its WNS is the repair's own
-estimate (top run record 25, section 3).
+(q) run 25's ECO repair, first on the partition's clock-tree views in a
+folder of its own, then in ``build/`` on the final views of partition run
+14's second pass, with the same figures; its WNS is the repair's own
+estimate (top run record 25, sections 3 and 4). Its sign-off reads partition
+run 15's views.
 
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================
 Run                                        Commit   Stage         WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Area
@@ -169,4 +171,7 @@ gemv_partition/15-leaf-pin-moves           4b530db  sign-off      +3.3      --  
 yellowfin_gemv/25 RTL mend, leaf layers    7eb0004  global route  -43.4     -4,747     +1.6     0         --      117,589 um2 die
 yellowfin_gemv/25 detailed route           7eb0004  detail route  -33.7     -574       -108.5   --        24      117,589 um2 die
 yellowfin_gemv/25 ECO repair (q)           9e269ae  ECO           -21.8     --         +10.0    --        --      117,589 um2 die
+yellowfin_gemv/25 ECO route                fd00132  ECO route     --        --         --       --        29      117,589 um2 die
+yellowfin_gemv/25 ECO route clean-up       4824574  clean-up      --        --         --       --        0       117,589 um2 die
+yellowfin_gemv/25-rtl-mend-leaf-layers     3e96678  sign-off      -23.5     -248       +7.5     --        0       117,589 um2 die
 =========================================  =======  ============  ========  =========  =======  ========  ======  ===================

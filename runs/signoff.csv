@@ -22,16 +22,16 @@ yellowfin_gemv,bench_weights_per_cycle_m16,340.89
 yellowfin_gemv,bench_weights_per_cycle_m32,511
 yellowfin_gemv,bench_weights_per_cycle_m64,511.5
 yellowfin_gemv,bench_weights_per_cycle_m8,171.11
-yellowfin_gemv,cell_area_um2,12397
+yellowfin_gemv,cell_area_um2,12341
 yellowfin_gemv,core_area_um2,1.0466e+05
 yellowfin_gemv,die_area_um2,1.1759e+05
 yellowfin_gemv,excepted_endpoints,1228
 yellowfin_gemv,exceptions,18
-yellowfin_gemv,hold_slack_ns,0.013687
+yellowfin_gemv,hold_slack_ns,0.007494
 yellowfin_gemv,max_delays_ns,4.9434
 yellowfin_gemv,period_ns,0.9434
-yellowfin_gemv,power_mw,266.95
-yellowfin_gemv,setup_slack_ns,-0.029773
-yellowfin_gemv,synth_cells,56121
-yellowfin_gemv,timed_endpoints,56656
-yellowfin_gemv,wire_length_um,9.664e+05
+yellowfin_gemv,power_mw,267.18
+yellowfin_gemv,setup_slack_ns,-0.023538
+yellowfin_gemv,synth_cells,55888
+yellowfin_gemv,timed_endpoints,56748
+yellowfin_gemv,wire_length_um,9.6943e+05

@@ -11,11 +11,11 @@ partial-sum SRAMs.
 
 ![gemv_partition after detailed routing (run 15 of the partition)](runs/gemv_partition/15-routed.png)
 
-![yellowfin_gemv after the route clean-up, no route violation (top run 24)](runs/yellowfin_gemv/24-routed.png)
+![yellowfin_gemv after the clean-up of its ECO route, no route violation (top run 25)](runs/yellowfin_gemv/25-routed.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both levels' flows
-are in, and CI (`make ci`) last passed from a clean clone at 76e3479 (exit 0, 30
-minutes beside two flow runs). The top RTL changed at 6d4a08b: an ingress reset
+are in, and CI (`make ci`) last passed from a clean clone at 3e96678 (no step
+failed, 20 minutes beside the top's final stage and sign-off). The top RTL changed at 6d4a08b: an ingress reset
 keeps every vector whose last beat was transferred and drops only a vector that
 it cut, and the count of outstanding layers behind `status_busy` holds ten in
 place of wrapping at four (bench tests `ingress_reset_queue`, `ingress_reset_cut`,
@@ -33,14 +33,18 @@ register clock pin still over 50 ps at SS to a nearer leaf net of the same clock
 root and depth (8cd5429); the four such pins of run 14 moved, and its register
 clock pins read 44.3 ps at SS, none over. Its clock layers stay misses: 89.9% of
 the trunk on M5/M6 and 127.8 um of leaf wire on M5/M6 (partition run record 15).
-The top's run 25 is placed, given its tree and routed under
-`setarch -R`; its ECO, which now gives the result register a later clock of its
-own (9e269ae), ran on the partition's clock-tree views before the final ones
-existed, and its route and two restarts stopped on pins without access point,
-which the ECO now routes round (02f601f, 04f81f5). The ECO on the partition's
-final views, the top's final database and its sign-off have not run on the new
-RTL (top run record 25). The latest full sign-off
-of the top is still run 24's (top run record 24), of the RTL before 6d4a08b.
+The top's run 25, on the mended RTL, is placed, given its tree, routed, repaired
+by its ECO and cleaned to no route violation (top run record 25). Its sign-off
+(`build/signoff/yellowfin_gemv-25`, at 3e96678 with the partition's run 15 views)
+reads SIGNOFF FAIL: 28 groups passed, clocks failed, and slack and electrical are open
+(`signoff/pending`). Setup misses by 23.5 ps on 35 endpoints (TNS -0.25 ns; 61
+endpoints and -29.8 ps in run 24): the result register's later clock (9e269ae)
+took its misses from 43 to 2. 921 pins are over 90 ps at SS, and one register
+clock pin, on a trunk net that its presence makes a leaf net, reads 62.0 ps at TT
+and 66.5 ps at SS. All 32 scan chains shift through both levels' final
+netlists, and a broken top chain fails (`make scan-shift-top`,
+`make scan-shift-top-bad`). Flat, skew meets its bar (89.0 ps) and insertion
+misses by 7.9 ps; flat setup misses by 47.6 ps on a north-west weight input.
 Every miss is in `signoff/pending`, and the table below gives each target
 against its measured figure and the run behind it; run records are under `runs/`.
 
@@ -73,22 +77,22 @@ taller strip under the SRAMs (top run 10) makes the die 416.502 x 260.280 um
 | Full rate from M = 32 | 512 S / (S + R) = 510.0 | 511.00 with the register stages (510.50 before) | bench `+test=rate`, same runs | met |
 | Weight pin to partial-sum write | at most 9 core cycles | 9 for a step held in the 2-bit gearbox (structural count, Yellowfin-GEMV specification, section 4.1) | `make check-latency` at 26d5093 | met |
 | Buffer read to partition block register | at most 4 core cycles | 3 | `make check-latency` at 26d5093 | met |
-| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 15 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 15 sign-off; top `signoff run --only coverage,mutants` on a tree that no landed commit holds (the RTL of 6d4a08b with a testbench between 6d4a08b and 76e3479) | met |
-| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +3.3 ps (run 15), +5.1 ps (run 14 second pass), +5.7 ps (run 14); top -29.8 ps (run 24, RTL before 6d4a08b, clean route; 61 endpoints, TNS -0.66 ns, 43 of them from result_ready), -33.7 ps on run 25's detailed route before its ECO; flat -48.0 ps (run 24) | partition run 15 sign-off (build/signoff/gemv_partition-15, at 4b530db) and run 14's (-14, -14b); top run 24 sign-off (flow of cbc840f) and `checks/flat_timing.sh` on it; top run record 25 | partition met, top open |
-| Hold at SS (aged) and FF | slack at least 0 | partition +9.3 ps (run 15, worst of both modes and three corners), -0.4 ps at FF on one scan path (run 14 second pass); top +13.7 ps (runs 24 and 23 sign-off), +5.3 ps flat at FF (runs 24 and 23) | partition run 15 sign-off; top run 24 sign-off and `checks/flat_timing.sh` on it | partition met, top open |
-| Data transition at SS | at most 90 ps | partition 0 pins over, worst 89.7 ps (run 15), 7 clock buffer inputs at up to 93.7 ps (run 14 second pass); top 866 pins, worst 267.4 ps, 460 of them south copy pins (run 24) | partition run 15 sign-off; top run 24 sign-off | partition met, top open |
-| Clock transition at SS | at most 50 ps | partition 44.3 ps (run 15 after its clock ECO's pin moves; 57.8 ps on 4 of 4,539 register clock pins before them), 37.1 ps at TT in its sign-off; top own register clock pins 46.9 ps after the ECO's sizing (run 25, on the repair's parasitics); flat 135.1 ps at a leaf buffer's input in the channel (run 24) | partition run record 15 (`flow/stages/clock_slew.tcl`) and run 15 sign-off; top run record 25 (ECO log); `checks/clock_tree_flat.sh` on top run 24 | open |
-| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 89.9% (run 15), 89.6% (run 14); top 92.7% (run 25, detailed route), 92.3% (run 24) | `scripts/clock_layers.tcl` on partition run 15's final database and top run 25's routed one | open |
-| Clock leaf layers | leaf nets below M5 | partition 127.8 um on M5/M6 (run 15), 136.0 um (run 14); top 175.2 um of 17,669.3 um on M5 to M7 (run 25, detailed route) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
-| Insertion from the corner pin, flat | at most 600 ps | 609.2 ps flat (run 24, at the return stage), 608.9 ps (run 23); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
-| Skew, flat | at most 100 ps | 113.1 ps flat (run 24), 110.2 ps (run 23); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 24 and 23; partition run 11 sign-off | open |
+| Coverage | 90% of lines and branches | partition 100% lines, 100% branches; top 99.7% lines, 99.6% branches | partition run 15 sign-off; top run 25 sign-off at 3e96678, and CI from a clean clone at 3e96678 (the same figures) | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 100% of the draw, 95% in control (survivor 103 argued in doc/verification.rst); top 100% of the draw, 90% in control | partition run 15 sign-off; top run 25 sign-off at 3e96678, and CI from a clean clone at 3e96678 (the same figures) | met |
+| Setup at SS, 1.06 GHz, aging derate | slack at least 0 | partition +3.3 ps (run 15), +5.1 ps (run 14 second pass), +5.7 ps (run 14); top -23.5 ps (run 25, clean-up of the ECO's route; 35 endpoints, TNS -0.25 ns, 2 of them from result_ready), -29.8 ps (run 24, RTL before 6d4a08b; 61 endpoints, 43 from result_ready); flat -47.6 ps (run 25), -48.0 ps (run 24) | partition run 15 sign-off (build/signoff/gemv_partition-15, at 4b530db) and run 14's (-14, -14b); top run 25 sign-off (build/signoff/yellowfin_gemv-25, at 3e96678) and `checks/flat_timing.sh` on it | partition met, top open |
+| Hold at SS (aged) and FF | slack at least 0 | partition +9.3 ps (run 15, worst of both modes and three corners), -0.4 ps at FF on one scan path (run 14 second pass); top +7.5 ps (run 25 sign-off), +13.7 ps (run 24); flat +7.5 ps at SS, +9.3 ps at FF (run 25) | partition run 15 sign-off; top run 25 sign-off and `checks/flat_timing.sh` on it | met |
+| Data transition at SS | at most 90 ps | partition 0 pins over, worst 89.7 ps (run 15), 7 clock buffer inputs at up to 93.7 ps (run 14 second pass); top 921 pins, worst 269.6 ps, 477 of them south copy pins (run 25), 866 pins (run 24) | partition run 15 sign-off; top run 25 sign-off | partition met, top open |
+| Clock transition at SS | at most 50 ps | partition 44.3 ps (run 15 after its clock ECO's pin moves; 57.8 ps on 4 of 4,539 register clock pins before them), 37.1 ps at TT in its sign-off; top own register clock pins 66.5 ps on one of 11,585 (run 25, final database; 46.9 ps on the ECO's repair parasitics), 62.0 ps at TT in its sign-off; flat 107.9 ps at a leaf buffer's input (run 25), 135.1 ps (run 24) | partition run record 15 (`flow/stages/clock_slew.tcl`) and run 15 sign-off; top run record 25 (`flow/stages/clock_slew.tcl`) and run 25 sign-off; `checks/clock_tree_flat.sh` on top run 25 | partition met, top open |
+| Clock trunk layers | at least 95% of trunk wire on M5/M6 (partition), M6/M7 (top) | partition 89.9% (run 15), 89.6% (run 14); top 91.8% (run 25, final database), 92.7% (its detailed route) | `scripts/clock_layers.tcl` on partition run 15's and top run 25's final databases | open |
+| Clock leaf layers | leaf nets below M5 | partition 127.8 um on M5/M6 (run 15), 136.0 um (run 14); top 183.2 um of 17,797.7 um on M5 to M7 (run 25, final database) | `scripts/clock_layers.tcl`, same runs; `make clock-layers-bad` fails a leaf net put on M5 | open |
+| Insertion from the corner pin, flat | at most 600 ps | 607.9 ps flat (run 25, at the result register behind its two extra buffers), 609.2 ps (run 24); partition alone 221.5 ps at SS | `checks/clock_tree_flat.sh` on top runs 25 and 24; partition run 11 sign-off | open |
+| Skew, flat | at most 100 ps | 89.0 ps flat (run 25), 113.1 ps (run 24); partition alone 45.6 ps | `checks/clock_tree_flat.sh` on top runs 25 and 24; partition run 11 sign-off | met |
 | SLVT share | at most 32% of cells | 0.0% at both levels | `make check-slvt_share` at 26d5093 | met |
 | Partition utilization | 48% at placement | 47.8% placed | `make check-floorplan_sizes` at 2896655 | met |
 | Top channels | at most 12 um | 10.85 um (widest) | `make check-floorplan_sizes` at 2896655 | met |
-| Static IR drop | 2.0% top, 0.5% partition | partition passes at 54.74 mW (run 15; 0.35% worst net in runs 12 and 13); top 1.60% on VDD at 266.95 mW for all levels (run 24) | partition run 15 sign-off; top run 24 sign-off | met |
-| DRC and LVS | clean | partition DRC 0, LVS pass (run 15); top run 24 after the clean-up: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass | partition run 15 sign-off; top run 24 (build/signoff/top24) sign-off | met |
-| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops) | partition run 08, top runs 06, 15 (e3d716e) and 21 | see note |
+| Static IR drop | 2.0% top, 0.5% partition | partition passes at 54.74 mW (run 15; 0.35% worst net in runs 12 and 13); top 1.58% on VDD at 267.18 mW for all levels (run 25), 1.60% (run 24) | partition run 15 sign-off; top run 25 sign-off | met |
+| DRC and LVS | clean | partition DRC 0, LVS pass (run 15); top run 25 after the clean-up of its ECO route: routing, DRC (on the deck's 247 sampled windows of 1,232) and LVS pass | partition run 15 sign-off; top run 25 (build/signoff/yellowfin_gemv-25) sign-off | met |
+| Cells | about 124,000; ceilings 52,000 per partition, 40,000 top | partition 27,186 synthesized; top 51,036 synthesized, 51,447 with a broadcast copy for each partition (10,661 flip-flops), 56,121 with the register stages and the 8-beat result FIFO (11,553 flip-flops), 55,888 on the RTL of 6d4a08b | partition run 08, top runs 06, 15 (e3d716e), 21 and 25 (its sign-off) | see note |
 | SRAMs | 21 | 21 (5 at the top, 4 per partition) | top run 06 | met |
 
 The top's synthesized count (51,036) is above its planned 20,000: the rotation
@@ -99,14 +103,20 @@ cells.
 
 Known weaknesses, beside the misses above:
 
-- The top's route is clean only after the clean-up stage: run 24's ECO route
-  restart ended at 19 violations and `make top-route-clean` routed them away
-  in six iterations (top run record 24, section 4). The ECO's route stops on a
-  pin without access point (DRT-1231) in its first iteration, and each restart
-  on a further pin in its third unless the pin is in
+- The top's route is clean only after a clean-up stage: run 25's ECO route
+  ended its five iterations at 29 violations and `make top-eco-clean` routed
+  them away in seven (top run record 25, section 4); run 24's restart ended at
+  19 and `make top-route-clean` took them to none. The ECO's route stops on a
+  pin without access point (DRT-1231) unless the pin is in
   `flow/yellowfin_gemv/eco_route_known_pins.txt`, whose cells' nets the ECO and
-  its restarts route again: the list holds the pins of run 23's restarts and one
-  of run 25's placement, and a new placement will stop on others.
+  its restarts route again: with run 25's two pins in the list, its ECO route
+  did not stop, and a new placement will stop on others.
+- A register on a trunk clock net makes the whole net a leaf net, routed on M4
+  and below: at the top one such register reads 66.5 ps at SS, and the top's
+  ECO has no step that moves its clock pin to a nearer leaf, as the
+  partition's clock ECO does (top run record 25, section 5).
+- Top run 25's ECO ran on the final views of partition run 14's second pass;
+  its final stage and sign-off read run 15's (top run record 25, section 4).
 - The south copies' nets stay held from repair through the ECO with the
   detailed route's wires; 460 of their partition pins are over the slew limit
   (worst 256.4 ps, top run 24; 182.0 ps in run 22). A larger driver does not help: the slew is the
@@ -188,14 +198,15 @@ on a pin without access point; `TOP_FINAL_SOURCE=eco_routed` then takes it, and
 `TOP_FINAL_SOURCE=eco_route_violations` its database with violations, for a sign-off of an
 unfinished route). `TOP_ECO_ROUTE_ITERATIONS` sets the last iteration of both routes,
 15 unless given; `TOP_FINAL_SOURCE=eco_violations` takes the ECO's own database when its
-route ends with violations.
+route ends with violations, and `make top-eco-clean` routes those violations away
+(`TOP_FINAL_SOURCE=eco_cleaned`).
 `make scan-shift-top` shifts all 32 scan chains through the final netlists of both levels.
 `make checks` (the project's own target checks), `make bench` (the sign-off bench
 groups alone) and `make signoff` (every level from the sources, the command and the
 checks). Its top runs `flow/yellowfin_gemv/close_route.sh`, which chains the top's
 stages with the records' thread counts: the ECO, the ECO route's restarts after a stop
-on a pin without access point, the route clean-up of a restart that ends with
-violations, and the views from the last database that ended clean (named in
+on a pin without access point, the route clean-up of the ECO's route or of a restart
+that ends with violations, and the views from the last database that ended clean (named in
 `build/yellowfin_gemv/final_source.txt`).
 
 ## Required tools
