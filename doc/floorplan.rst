@@ -367,54 +367,38 @@ File                               Content
 12. Results
 ===========
 
-The routed partition was run through sign-off on the routed database without the
-ECO (section 10), on the current RTL. Its figures are listed below against the
-targets that sign-off holds the partition to.
+Partition run 15 signs off (``signoff run signoff/gemv_partition.toml``,
+SIGNOFF PASS, partition run record 15). Its figures against the targets
+that sign-off and the project's scripts hold the partition to:
 
 =====================================  ==============  =============
 Figure                                 Target          Measured
 =====================================  ==============  =============
-Setup slack, SS / TT / FF              at least 0      5.8 / 114.3 / 152.7 ps
-Hold slack in ``func``, SS / FF        at least 0      22.3 / 12.8 ps
-Hold slack in ``shift``, SS / FF       at least 0      -73.2 / -30.3 ps
-Data slew at SS                        at most 90 ps   106 ps, 99 pins over
-Clock-pin slew at SS                   at most 50 ps   not measured (69.7 ps at TT, 25 pins over)
-Mean clock arrival, SS / FF                            226.0 / 132.1 ps
-Clock skew                                             49.2 ps
-Port skew                                              18.7 ps
-Trunk wire on M5 and M6                at least 95%    91.4%
+Setup slack, SS / TT / FF              at least 0      3.3 / 110.4 / 148.8 ps
+Hold slack, SS / TT / FF               at least 0      11.4 / 19.6 / 9.3 ps
+Data slew at SS                        at most 90 ps   89.7 ps, 0 pins over
+Clock-pin slew at SS                   at most 50 ps   44.3 ps, 0 pins over
+Clock-pin slew at TT (sign-off)        at most 50 ps   37.1 ps
+Port skew, SS / TT / FF                at most 47 ps   25.1 / 18.7 / 15.5 ps
+Mean port register clock, SS / FF                      220.6 / 129.0 ps
+Trunk wire on M5 and M6                at least 95%    89.9%
+Leaf clock wire on M5 and above        none            127.8 um
 Router violations                      0               0
 DRC violations                         0               0
-Cells placed, fill and taps included                   37,132
-Utilization, cells, taps and macros                    54.8%
 =====================================  ==============  =============
 
-The shift-mode hold misses are the paths from ``scan_in`` to the first flip-flop
-of each chain, which had no input buffer and no hold repair in that run; the flow
-now adds both (sections 7 and 9). The slew misses are what the ECO was to repair.
-The worst clock-pin slew is at a register of the gated current-block tree.
+Hold is the worst of both modes. The clock-pin slew at SS is
+``flow/stages/clock_slew.tcl`` on the final database and its slow SPEF;
+the sign-off command judges clock slew at TT. The two clock-layer figures
+are ``scripts/clock_layers.tcl`` on the same database, and both are misses
+(``signoff/pending``): the detailed router leaves short pieces of leaf
+wire on M5 and M6 near the pins, and part of the trunk below M5.
 
-Since that run, the clock tree stage cuts the wide leaf nets (section 9), the
-global route repairs with a slew margin and the ECO routes the whole block
-again (section 10). The current database has not been through sign-off. The
-flow's own figures on its extracted parasitics, at SS and FF with the slow
-corner's derate, are listed below.
-
-=====================================  ==============  =============
-Figure                                 Target          Measured
-=====================================  ==============  =============
-Setup slack                            at least 0      -1.5 ps
-Hold slack                             at least 0      0.4 ps
-Data slew at SS                        at most 90 ps   94.8 ps, 2 pins over
-Clock-pin slew at SS                   at most 50 ps   41.0 ps
-Trunk wire on M5 and M6                at least 95%    90.4%
-Router violations                      0               0
-=====================================  ==============  =============
-
-About half of the trunk wire below M5 lies on the 13 trunk nets that carry one
-of the tree builder's dummy loads, an inverter with its output open. The net
-that feeds the unpacker's two clock gates holds another 18 um. The global router
-takes a clock net for a leaf when it reaches a pin that Liberty marks as a
-register clock, and whether the clock gate's pin counts as one has not been
-checked.
+In partition run 07 (its run record), about half of the trunk wire below M5
+lay on the 13 trunk nets that carry one of the tree builder's dummy loads, an
+inverter with its output open, and the net that feeds the unpacker's two clock
+gates held another 18 um; run 15's trunk wire below M5 has not been broken
+down so. The global router takes a clock net for a leaf when it reaches a pin
+that Liberty marks as a register clock, and whether the clock gate's pin
+counts as one has not been checked.
 
