@@ -33,6 +33,8 @@ register clock pin still over 50 ps at SS to a nearer leaf net of the same clock
 root and depth (8cd5429); the four such pins of run 14 moved, and its register
 clock pins read 44.3 ps at SS, none over. Its clock layers stay misses: 89.9% of
 the trunk on M5/M6 and 127.8 um of leaf wire on M5/M6 (partition run record 15).
+The sibling leaf buffer that this replaced is kept, outside the build and CI, as
+`runs/gemv_partition/14-sibling-clock-eco.patch`, which restores the clock ECO of f50faa2.
 The top's run 25, on the mended RTL, is placed, given its tree, routed, repaired
 by its ECO and cleaned to no route violation (top run record 25). Its sign-off
 (`build/signoff/yellowfin_gemv-25`, at 3e96678 with the partition's run 15 views)
