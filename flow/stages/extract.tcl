@@ -14,6 +14,12 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
 # The kit has one set of extraction rules, so every corner gets the same
 # parasitics
+# The SPEF's date line is written empty: stages that read a SPEF are keyed
+# on its content, and the date made every new extraction new content, so
+# that an extraction made again for a newer script date ran the stages
+# after it again on the same parasitics (partition run record 15).
 foreach corner {slow typical fast} {
-  write_spef $build/$source.$corner.spef
+  set spef $build/$source.$corner.spef
+  write_spef $spef
+  exec sed -i {1,20s/^\*DATE .*/*DATE ""/} $spef
 }
