@@ -105,8 +105,10 @@ from those by at most a few hundredths of a picosecond on the boundary arcs
 sign-off read run 15's views. The ECO's key holds run 14's views, so a
 rebuild from the committed files runs the ECO again on run 15's.
 
-The repair repeated the folder run of section 3 figure for figure where
-both printed one (``build/yellowfin_gemv/logs/eco.log``)::
+On the final views in place of the early ones, the repair gave the folder
+run's clock figures, result chains and end estimate, with more slew and
+hold work than its 720 slew violations and 971 hold buffers
+(``build/yellowfin_gemv/logs/eco.log``)::
 
   Clock pins at SS: 11585, worst slew 50.6 ps, over 50 ps: 1   (46.9 ps and none after the sizing)
   Result register clock pins behind a chain of 2 buffers: 257, chains: 31
@@ -177,8 +179,8 @@ On the final database (``build/yellowfin_gemv/final.odb``):
   The functional setup miss at SS (TNS -2.5 ns) is, as in run 24, a
   weight input of the north-west partition (``weight1_data[75]`` to
   ``u_partition1/u_unpacker.beat[75]``), whose path passes four hold
-  buffers of the partition's own repair (149.6 ps) after the top's four
-  repeaters. Hold passes in every mode and corner.
+  buffers of the partition's own repair (149.6 ps) after the top's input
+  buffer and four repeaters. Hold passes in every mode and corner.
 
 6. Sign-off
 ===========
