@@ -120,10 +120,11 @@ Known weaknesses, beside the misses above:
 - Top run 25's ECO ran on the final views of partition run 14's second pass;
   its final stage and sign-off read run 15's (top run record 25, section 4).
 - The south copies' nets stay held from repair through the ECO with the
-  detailed route's wires; 460 of their partition pins are over the slew limit
-  (worst 256.4 ps, top run 24; 182.0 ps in run 22). A larger driver does not help: the slew is the
-  wire's (top run record 22, section 2). The nets across the macros that the
-  ECO now holds keep their slew misses too (worst `wire49994/A`, 267.4 ps).
+  detailed route's wires; 477 of their partition pins are over the slew limit
+  (worst 269.6 ps, top run 25; 460 and 256.4 ps in run 24). A larger driver does not
+  help: the slew is the wire's (top run record 22, section 2). The nets across the
+  macros that the ECO holds keep their slew misses too (run 24's worst, `wire49994/A`,
+  267.4 ps; run 25's have not been sorted out by net).
 - The ECO's setup repair runs without pin swaps, gate clones and buffer
   removal, which this resizer makes on held nets (ODB-0372), and it cannot
   hold a held net's cells (RSZ-3006); a cell that it resizes on a held net is
@@ -150,7 +151,8 @@ Known weaknesses, beside the misses above:
   section 6).
 - Leaf buffers of the register tree in the channel (for the control and return
   stages) hang on nets from the band that cross a north partition: 135.1 ps of
-  transition at SS flat (top run 24).
+  transition at SS flat (top run 24); run 25's slowest is 107.9 ps at
+  `clkbuf_leaf_325_core_clk_regs/A`, whose net has not been traced.
 - The four gated broadcast copies take 1,300 to 2,100 more hold buffers in the tree
   stage than run 13's enables did, and the balance of their gated branches has been
   read on one path of a global-route estimate only (top run record 15).
