@@ -181,6 +181,10 @@ On the final database (``build/yellowfin_gemv/final.odb``):
   ``u_partition1/u_unpacker.beat[75]``), whose path passes four hold
   buffers of the partition's own repair (149.6 ps) after the top's input
   buffer and four repeaters. Hold passes in every mode and corner.
+* The two checks' fault cases on the same netlists: ``make
+  check-bad-clock_tree_flat`` read insertion 1,307.9 ps and ``make
+  check-bad-flat_timing`` setup -963.0 ps (func, SS) and -721.1 ps (func,
+  FF), and each check failed on its case, as it must.
 
 6. Sign-off
 ===========
